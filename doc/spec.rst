@@ -1,0 +1,240 @@
+Pintle-IAU specification
+========================
+
+Pintle-IAU is the image atomic unit that sits beside each of the 16 L2 slices
+of the GPU. It takes beats of 16 image atomics, checks each lane's 64 KiB tile
+against a residency bitmap, applies the atomics to a buffer of 64 L2 lines and
+returns the old values. Lines that are not buffered are filled from the L2
+slice over a credit channel, and the beats that need them wait in an op queue.
+One layout serves all 16 instances. The block is built on ASAP7 and closes at
+1.11 GHz (900 ps) at the slow corner.
+
+What is seen at the ports and registers is specified in ``interface.rst``,
+and the review of this plan is kept in ``design_review.rst``. This document
+covers the level, clocks, pipeline, memories, floorplan and the rules of the
+layout.
+
+Level and hierarchy
+-------------------
+
+The block is implemented flat as one level named ``iau`` with top module
+``iau``. About 90,000 cells and 24 SRAM macros fit one sign-off run on the
+build machine, so no partition is hardened. Flat timing across a hierarchy
+therefore does not apply.
+
+Clocks, resets and modes
+------------------------
+
+============ ========= ======== =============================================
+clock        period    modes    notes
+============ ========= ======== =============================================
+``clk``      0.900 ns  func     SS 0.63 V 100 C for setup, FF for hold, 5% OCV
+``ring_clk`` 4.000 ns  func     asynchronous to ``clk``
+both         5.000 ns  shift    200 MHz scan shift on 16 chains
+============ ========= ======== =============================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold in every mode. The
+constraints name the clocks ``clk`` and ``ring_clk`` in both modes, and lie
+in ``constraints/`` as one file per mode over shared files per clock and per
+interface. Port budgets count from the mean clock arrival at the registers.
+
+========================== ================ ==============
+ports                      func in, out     shift in, out
+========================== ================ ==============
+``req_*``, ``rsp_*``       360 ps, 405 ps   2.0 ns, 2.0 ns
+``l2_*``                   315 ps, 315 ps   2.0 ns, 2.0 ns
+``ring_*``                 2.0 ns on ring   2.0 ns, 2.0 ns
+========================== ================ ==============
+
+The minimum delay is 0 everywhere. The shift budgets are 40% of the shift
+period, since the requirements give none. Inputs are driven by
+``BUFx4_ASAP7_75t_L``. Loads are 5 fF on the west edge, where the memory
+crossbar sits farther off, 2 fF on the east edge, which abuts the L2 slice,
+and 3 fF elsewhere. In func mode ``test_mode`` and ``scan_en`` are held at 0.
+In shift mode both are 1 and both resets are held inactive.
+
+Each domain has a synchronous active-low reset taken through a two-flop reset
+synchronizer, because ASAP7 scan flops have no asynchronous reset.
+``test_mode`` bypasses the synchronizers for scan capture. The reset
+behaviour of each domain alone is given in ``interface.rst``.
+
+The ring and the core exchange register accesses through a four-phase
+request and acknowledge handshake with two-flop synchronizers and held data.
+The core raises the acknowledge only while its synchronized request is high
+and drops an access whose request has fallen. After its reset the ring starts
+no request until its synchronized acknowledge reads low. A ring reset of two
+``ring_clk`` cycles (8 ns) holds the request low for more than the three core
+cycles (2.7 ns) that the core needs to see it fall, so no stale acknowledge
+can pair with a later access.
+
+Pipeline
+--------
+
+One beat is accepted per cycle. ``req_ready`` comes straight from a register,
+and a second beat register behind the input register takes the beat that is
+already on its way when the intake stalls.
+
+===== ====== =====================================================================
+cycle stage  work
+===== ====== =====================================================================
+0     accept handshake into the input register
+1     TM     resource table, global tile, faults, groups, bitmap address to the macros
+2     RL     bitmap words, lane status, tag lookup of up to four lines
+3     CL     lookup correction, slot allocation, use counts, park decision, holds,
+             read of the first pass's line
+4     IS     pass issue (direct or replayed), response credit, line into a working line
+5     EX1    dword select from the working line, forward compare
+6     EX2    forward select, ALU, result registers
+7     RS     response assembly, merge of the results into the working line
+8     out    ``rsp_valid``
+===== ====== =====================================================================
+
+The bitmap addresses reach the macro pins from TM's logic at the end of cycle
+1, so that the words are there in cycle 2. The logic delay covers the macros'
+50 ps hold. The read address of the first pass's line is driven the same way
+from CL, so that the line is in a working line by EX1. A one-pass hit beat
+therefore answers 8 cycles after acceptance. The latency law for beats of
+several groups and passes is given in ``interface.rst``.
+
+Front end
+~~~~~~~~~
+
+The front end (intake, resource table and residency) hands the core one
+group per cycle. In TM it reads the resource table entry of the beat, adds
+the base tile to each lane's tile in an 18-bit sum, and marks faults. It then
+chooses one bitmap row per bank and up to four distinct lines, which form the
+group. A beat that needs two rows of one bank or more than four lines spends
+one more TM cycle for each further group. In RL the bitmap words give each
+lane's residency, and each non-resident lane adds one to its tile group's
+feedback counter through an update engine on the counter macros, which the
+bitmap lookups never wait for.
+
+Line tags and the decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line buffer holds 64 lines, fully associative, with tags and state in
+flops. A slot is invalid, filling or valid, and a valid slot is clean or
+dirty. Each slot carries a use count of every beat, direct or parked, from
+its decision until its last pass on that line has merged, a parked count,
+and a 32-bit hold mask of the dwords that parked lanes wait on.
+
+RL reads the tags one cycle before CL acts on them. CL corrects the lookup of
+its group with the allocation made in the previous cycle: a line equal to the
+newly allocated one hits that slot, and a hit on the slot that was replaced
+becomes a miss. Line states, use counts and hold masks are read in CL from
+the flops, which already hold the previous cycle's changes. CL allocates one
+missing line per cycle. The victim is the lowest-numbered invalid slot, else
+the lowest-numbered valid slot with a use count and a parked count of 0 that
+no working line holds and that the group in CL does not hit. Slots hit by the
+beat's earlier groups carry a use count by then, so a beat never evicts a
+line that it uses. A dirty victim is written back ahead of the fill request.
+
+A beat parks when one of its lines is missing or filling, or when one of its
+lanes touches a held dword. Its lanes then set their holds, and the parked
+count of each of its slots goes up. Beats that touch no held dword may
+overtake parked beats, since atomics are ordered per dword.
+
+Op queue and replay
+~~~~~~~~~~~~~~~~~~~
+
+The op queue holds parked beats in two banks of 64 entries, six 64x256
+macros a bank, 1,536 bits an entry. An entry holds each lane's operand,
+compare value, slot, dword and status, with the tag and opcode, in about
+1,250 bits. Enqueue and replay in one cycle use different banks, and a
+one-bit order FIFO of 128 entries in flops records which bank holds the next
+beat. The head beat is read ahead into a replay register and replays when all
+its lines are valid. It takes the issue stage in a cycle that no direct beat
+needs. If it has been ready for 16 cycles the intake stops taking beats until
+it has issued, so that a ready parked beat issues within 24 cycles however
+dense the hit traffic. When a replayed beat issues, the parked count of each
+of its slots goes down, and a slot whose count reaches 0 clears its holds.
+
+Passes, working lines and the ALU lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass is one line and at most ``ALU_LANES`` lanes on distinct dwords. The
+issue stage forms the passes of a beat with the rule of ``interface.rst`` and
+issues them on consecutive cycles.
+
+The four line macros act as one single-port memory of 64 lines of 1,024 bits
+and take one line access a cycle, so EX works on four working lines in flops.
+A working line is taken when it is empty, clean and idle, or dirty and
+already written back. A dirty working line is written back in the first free
+port cycle after its last merge. Working-line loads have the port first; fill
+writes, write-backs, victim reads and flush reads follow oldest first, and a
+request that has waited four cycles goes ahead of loads.
+
+Four working lines are needed for two-beat warps that rotate over lines at
+one pass a cycle. Each line change costs one read and one write-back of the
+single port, so the port is busy every cycle. A line is read two cycles
+before its first EX1 and written back two cycles after its last merge, so it
+occupies a working line for about seven cycles, while a new line arrives
+every two cycles.
+
+A same-dword successor takes its old value by forwarding. EX1 reads the view
+of the working line that includes the merge of pass p-2 under way, and
+compares each lane's dword with the lanes of pass p-1. EX2 selects p-1's
+registered result or the EX1 value ahead of the ALU. The merge into the
+working line happens one cycle later from the registered results, so it stays
+out of the loop. This compare, select and ALU loop is the critical path.
+
+Units
+~~~~~
+
+================= ==================== ==================================================
+unit              module               function
+================= ==================== ==================================================
+intake            ``iau_intake``       input registers, TM, groups, RL stage register
+resource table    ``iau_restable``     32 entries in core flops, written from the ring
+residency         ``iau_residency``    bitmap and counter banks, MAP, sweep, counter engine
+line tags         ``iau_linetags``     64 tags, states, counts, holds, lookups, victim
+collision         ``iau_collide``      CL decision, beat assembly, park
+op queue          ``iau_opqueue``      two banks of 64 beats, order FIFO, replay register
+issue             ``iau_issue``        passes, replay arbitration, working-line choice
+line buffer       ``iau_linebuf``      line macros, four working lines, merge, port
+ALU lane          ``iau_lane``         EX1 and EX2 of one lane, ``ALU_LANES`` copies
+ALU               ``iau_alu``          the atomic functions
+response          ``iau_response``     assembly, response credits
+L2 interface      ``iau_l2if``         job queue, request register, credits, fill buffer
+ring              ``iau_ring``         ring node, register map, crossing
+core              ``iau_core``         the units from line tags to L2 interface
+wrappers          ``iau_sram_*``,      macros, ICGx1, synchronizers
+                  ``iau_clock_gate``,
+                  ``iau_sync``,
+                  ``iau_reset_sync``
+================= ==================== ==================================================
+
+Memories
+--------
+
+====== ====================== ================================ ===============
+macros cell                   use                              area
+====== ====================== ================================ ===============
+4      ``fakeram_256x128``    residency bitmaps, one bank each 4 x 1,404.5 um2
+4      ``fakeram_256x128``    feedback counters                4 x 1,404.5 um2
+4      ``fakeram7_64x256``    line buffer, a quarter line each 4 x 1,556.1 um2
+12     ``fakeram7_64x256``    op queue, two banks of six       12 x 1,556.1 um2
+====== ====================== ================================ ===============
+
+The macros take 36,134 um2. The kit ships no model for
+``fakeram7_64x256``, so ``rtl/macros/fakeram7_64x256.sv`` models it with a
+registered read and plain writes. Its Liberty view is typical only, so every
+SRAM figure is an estimate, and the timing of paths into and out of the
+macros carries a 10% derate.
+
+Sizing
+------
+
+``ALU_LANES`` is the sizing parameter. A beat has 16 lanes, so a value above
+16 adds lanes that no beat can fill, and a value that does not divide 16
+leaves lanes idle in every second pass. The supported values are therefore 8
+and 16, chosen after the first synthesis to come nearest 85,000 cells as
+placed.
+
+Verification
+------------
+
+The reference model (``tb/iau_ref_model.sv``) and the testbench
+(``tb/iau_tb.sv``) are written from ``interface.rst``. The line buffer's fill,
+write-back and replay rules are checked before their RTL by two Murphi models
+in ``model/``, run by ``make model`` outside CI.
