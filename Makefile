@@ -1,0 +1,126 @@
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_BUILD := $(abspath build/flow)
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+ALU_LANES ?= 16
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+.PHONY: all ci synth floorplan grid scan place report picture rules checks check-floorplan rule-report \
+  check-floorplan-fails rule-report-fails early equivalence signoff-design cts route clean FORCE
+all: place
+
+# INPUT STAMPS
+# A stage reruns only when the sha256 of its inputs changes, whatever their
+# timestamps, so a fresh clone rebuilds once and an unchanged edit does not.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.inputs: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,ALU_LANES=$(ALU_LANES))
+
+$(SYNTH_DIR)/iau.v: $(SYNTH_DIR)/synth.inputs
+	$(call synthesize,$(SYNTH_DIR),$(ALU_LANES),0) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+$(SYNTH_DIR)/modules.txt: $(SYNTH_DIR)/synth.inputs
+	$(call synthesize,$(SYNTH_DIR)/hierarchy,$(ALU_LANES),1) > $(SYNTH_DIR)/hierarchy.log 2>&1 || { tail -20 $(SYNTH_DIR)/hierarchy.log; exit 1; }
+	python3 tools/module_cells.py $(SYNTH_DIR)/hierarchy/cells_by_module.txt > $@
+
+synth: $(SYNTH_DIR)/iau.v $(SYNTH_DIR)/modules.txt
+
+# MANUFACTURABILITY RULES
+$(FLOW_DIR)/rules.inputs: flow/derive_rules.tcl flow/settings.tcl $(PLATFORM_LEFS) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/rules/padding.tcl: $(FLOW_DIR)/rules.inputs
+	$(call layout_stage,flow/derive_rules.tcl,$(FLOW_DIR)/rules.log) || { tail -20 $(FLOW_DIR)/rules.log; exit 1; }
+
+rules: $(FLOW_DIR)/rules/padding.tcl
+
+# LAYOUT STAGES
+# $(call layout_rule,STAGE,SCRIPT,UPSTREAM,EXTRA_INPUTS)
+define layout_rule
+$(FLOW_DIR)/$(1).inputs: $(2) $(3) $(4) flow/settings.tcl flow/read.tcl $(CONSTRAINTS) FORCE
+	$$(call stamp)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$$(call layout_stage,$(2),$(FLOW_DIR)/$(1).log) || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_rule,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/iau.v $(FLOW_DIR)/rules/padding.tcl,flow/macros.tcl flow/pins.tcl flow/reserve_tracks.tcl flow/tracks.tcl))
+$(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/tracks.tcl))
+$(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
+$(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+grid: $(FLOW_DIR)/grid.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+
+$(FLOW_DIR)/floorplan.odb: export FLOW_NETLIST = $(abspath $(SYNTH_DIR)/iau.v)
+
+# REPORTS
+$(FLOW_DIR)/reports/place/summary.txt: $(FLOW_DIR)/place.odb flow/report_timing.tcl
+	FLOW_STAGE=place $(call layout_stage,flow/report_timing.tcl,$(FLOW_DIR)/report_place.log) || { tail -20 $(FLOW_DIR)/report_place.log; exit 1; }
+	cat $@
+
+$(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	FLOW_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_place.log 2>&1 < /dev/null
+
+report: $(FLOW_DIR)/reports/place/summary.txt
+picture: $(FLOW_DIR)/reports/place.png
+
+# CHECKS
+# Each check also runs once on a copy broken on purpose, and must fail there.
+RULE_REPORT = python3 flow/rule_report.py --rules $(FLOW_DIR)/rules $(foreach lef,$(PLATFORM_LEFS),--lef $(lef))
+
+check-floorplan: $(FLOW_DIR)/place.odb flow/check_floorplan.tcl
+	CHECK_DB=$(abspath $(FLOW_DIR)/place.odb) $(PNR_TOOL) -exit flow/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL)"; exit $${PIPESTATUS[0]}
+
+check-floorplan-fails: $(FLOW_DIR)/place.odb
+	$(PNR_TOOL) -exit tests/cases/break_floorplan.tcl > $(FLOW_DIR)/break_floorplan.log 2>&1
+	if CHECK_DB=$(abspath $(FLOW_DIR)/broken_floorplan.odb) $(PNR_TOOL) -exit flow/check_floorplan.tcl > $(FLOW_DIR)/check_broken.log 2>&1; then \
+	  echo "the floorplan check passed a broken floorplan"; exit 1; fi
+	grep -E "^FAIL" $(FLOW_DIR)/check_broken.log
+
+rule-report: $(FLOW_DIR)/place.odb
+	$(RULE_REPORT) $(FLOW_DIR)/place.def | tee $(FLOW_DIR)/rule_report.txt; exit $${PIPESTATUS[0]}
+
+rule-report-fails: $(FLOW_DIR)/place.odb
+	python3 tests/cases/break_rules.py $(FLOW_DIR)/place.def $(FLOW_DIR)/broken_rules.def $(FLOW_DIR)/rules/padding.tcl
+	if $(RULE_REPORT) $(FLOW_DIR)/broken_rules.def > $(FLOW_DIR)/rule_report_broken.txt; then \
+	  echo "the rule report passed a broken layout"; exit 1; fi
+	grep -E "^[123]\." $(FLOW_DIR)/rule_report_broken.txt
+
+checks: check-floorplan check-floorplan-fails rule-report rule-report-fails
+
+# SIGN-OFF AND EQUIVALENCE
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/iau.toml --early $(FLOW_DIR)/place.def
+
+equivalence: $(SYNTH_DIR)/iau.v
+	$(call equivalence,$(SYNTH_DIR)/equivalence,$(SYNTH_DIR))
+
+signoff-design:
+	signoff run signoff/iau.toml --only lock,design,bench
+
+# LATER STAGES
+cts route:
+	@echo "$@: not implemented yet"; exit 1
+
+ci: signoff-design synth place report checks early equivalence
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

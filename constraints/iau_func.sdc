@@ -1,0 +1,36 @@
+set constraints_dir [file dirname [info script]]
+
+source $constraints_dir/clocks_func.tcl
+
+# MODE
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints_dir/electrical.tcl
+source $constraints_dir/derates.tcl
+
+# BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+set request_in_max 360
+set request_out_max 405
+set l2_in_max 315
+set l2_out_max 315
+set ring_in_max 2000
+set ring_out_max 2000
+
+source $constraints_dir/ports_request.tcl
+source $constraints_dir/ports_l2.tcl
+source $constraints_dir/ports_ring.tcl
+source $constraints_dir/ports_reset.tcl
+source $constraints_dir/crossings.tcl
+
+# SCAN PORTS
+# Scan data moves only while scan_en is high, which this mode holds low, so
+# the chain ends carry nothing that a functional path must meet. The delays
+# only mark the ports as constrained.
+set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
