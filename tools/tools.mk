@@ -1,0 +1,43 @@
+# TOOLS
+# The flow's own scripts use only OpenROAD commands; these are the programs
+# that run them today.
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# SYNTHESIS
+# $(call synthesize,OUT_DIR,ALU_LANES,KEEP_HIERARCHY)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) constraints/iau_func.sdc $(RTL_FILES)
+
+# LAYOUT STAGES
+# $(call layout_stage,SCRIPT,LOG)
+layout_stage = $(PNR_TOOL) -exit $(1) > $(2) 2>&1
+
+# EQUIVALENCE
+# The checker refuses inputs in its working folder and paths through a link,
+# so it runs in the real folder with copies of its inputs one level below.
+EQUIV_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp -r $(2)/iau.v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(1)/in/
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/iau.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'iau'" \
+	  "verilog_design2_top: 'iau'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: 8" \
+	  "budget_wall_s: 1200" \
+	  "report_json: report.json" > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(EQUIV_TOOL) --config job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
+endef
+comma := ,
