@@ -32,11 +32,13 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "iau_tb",
-    "files": ["tb/iau_tb.sv"],
-    "inc": [],
+    "files": ["tb/iau_ref_model.sv", "tb/iau_tb_pkg.sv", "tb/iau_tb_l2.sv", "tb/iau_tb_ring.sv", "tb/iau_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=ops", "+test=miss", "+test=flush", "+test=hold",
+                 "+test=credits", "+test=ring", "+test=reset", "+test=hits",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/iau_ref_model.sv",

@@ -51,7 +51,7 @@ covers it. Bench runs are named by their plusargs.
      - high
      - Merge one cycle later from registered results; forward from the two
        previous passes.
-     - Placed timing of the EX2 registers at SS; bench ``test=collide``
+     - Placed timing of the EX2 registers at SS; bench ``test=ops``
        (distances one and two)
    * - DR-6
      - Sixteen tag lookups a cycle cost about 37,000 cells.
@@ -65,8 +65,9 @@ covers it. Bench runs are named by their plusargs.
      - high
      - Bitmap address from TM logic, so one pass takes 8 cycles; the latency
        law of ``interface.rst``; beats of four or more passes listed open.
-     - Bench latency check on every hit beat; worst latency by pass count in
-       a random all-hit run; timing of the bitmap address path at SS
+     - Bench latency check on every hit beat; ``test=hits`` (directed beats
+       of several groups and passes, worst latency by pass count in a random
+       all-hit run); timing of the bitmap address path at SS
    * - DR-8
      - A ring reset alone pairs a stale acknowledge of an old counter read
        with the next access, and a write is lost.
@@ -86,8 +87,8 @@ covers it. Bench runs are named by their plusargs.
      - ``req_ready`` from the TM stall logic misses its 405 ps output budget.
      - medium
      - ``req_ready`` from a register, with a second beat register.
-     - Placed timing to ``req_ready``; bench beat stream held through a
-       two-row bank conflict
+     - Placed timing to ``req_ready``; bench ``test=hits`` (beat stream held
+       through a two-row bank conflict)
    * - DR-11
      - Port registers on gated and ungated branches differ by more than the
        45 ps port-skew limit.
@@ -102,7 +103,8 @@ covers it. Bench runs are named by their plusargs.
      - low
      - Invalid slots first, then valid ones with a use count of 0 outside
        the working lines.
-     - Pipeline model; bench first miss after reset and after FLUSH
+     - Pipeline model; bench ``test=miss`` (first miss after reset) and
+       ``test=flush`` (first miss after FLUSH)
    * - R2-1
      - A beat with one lane on missing line P and one on line R, whose slot
        has a use count of 0, chooses R's slot as P's victim, and the queued

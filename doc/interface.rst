@@ -22,7 +22,6 @@ parameter      default meaning
 ALU_LANES      16      lanes applied per pass; 8 or 16
 L2_REQ_CREDITS 8       L2 request credits held by the unit after a core reset
 RSP_CREDITS    16      response credits held by the unit after a core reset
-FILL_DEPTH     2       fill buffer entries, so fill credits held by the L2 slice
 ============== ======= ==========================================================
 
 Ports
@@ -174,7 +173,7 @@ Each group of eight global tiles (``tile[16:3]``, 16,384 groups) has an 8-bit
 feedback counter, 0 after a core reset. Each NONRESIDENT lane adds one to the
 counter of its tile's group, saturating at 255, so a beat with three
 non-resident lanes in one group adds three. An increment reaches the counter
-within 64 cycles of its beat's acceptance, unless the register ring writes the
+within 80 cycles of its beat's acceptance, unless the register ring writes the
 same counter in that time, in which case the order is free. Counters are read
 and written through the register ring.
 
@@ -198,7 +197,8 @@ L2 fill channel
 
 The L2 slice sends ``l2_fill_valid`` for one cycle with the slot and the whole
 line, in any order against other slots, and only while it holds a fill credit.
-It holds ``FILL_DEPTH`` (2) credits after a core reset and spends one per fill.
+It holds 2 credits after a core reset, one for each entry of the unit's fill
+buffer, and spends one per fill.
 The unit pulses ``l2_fill_credit`` for one cycle when it has moved a fill into
 the line buffer. A fill for a slot without an outstanding fill request is a
 protocol error of the L2 slice. The unit drops it and returns its credit.
@@ -304,11 +304,13 @@ takes the first four distinct line addresses in lane order, and the group is
 the candidates on those lines. A beat with no candidate is one group. ``G``
 is the number of groups.
 
-Passes. The OK lanes of a beat are applied in passes. Each pass takes the
-line of the lowest-numbered remaining lane, and of the remaining lanes on
-that line takes each one that no lower-numbered remaining lane on the same
-dword precedes, at most ``ALU_LANES`` of them, lowest-numbered first. A beat
-with no OK lane takes one empty pass. ``P`` is the number of passes.
+Passes. The OK lanes of a beat are applied in passes. Lane *k* is served
+by ALU lane ``k % ALU_LANES``. Each pass takes the line of the
+lowest-numbered remaining lane. Then, in increasing lane order, it takes each
+remaining lane on that line whose dword no lower-numbered remaining lane on
+that line shares and whose ALU lane no lane already taken in this pass uses.
+A beat with no OK lane takes one empty pass. ``P`` is the number of passes.
+With ``ALU_LANES`` at 16 every pass can take all distinct dwords of its line.
 
 A beat is a hit beat when, at its decision, every OK lane's line is valid in
 the line buffer and no OK lane's dword waits behind a parked atomic. A hit

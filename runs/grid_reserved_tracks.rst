@@ -1,0 +1,57 @@
+Power grid off the reserved tracks
+==================================
+
+What ran
+--------
+
+The grid stage (``flow/grid.tcl``) on a floorplan whose M6 and M7 reserved
+tracks were already blocked. The netlist was an interim one with the real
+ports and the 24 macros, taken before the RTL was complete, which does not
+change the grid.
+
+Failure
+-------
+
+The run took 19 minutes and stopped in pdngen::
+
+  [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 15558 cell and 24 block pins.
+  [WARNING PSM-0039] Unconnected instance g_bank[0].u_bitmap.u_ram/VDD at location (23.480um, 48.384um).
+  [ERROR PDN-0179] Unable to repair all channels.
+
+With the blockages removed, the same grid built in under a second, and our
+own count of supply shapes on reserved tracks (``reserved_track_hits`` in
+``flow/tracks.tcl``) read 2,376 on VDD and 2,634 on VSS: every M6 landing pad of the M5 to M8
+stacks, and 60 M7 pads on VSS.
+
+Diagnosis
+---------
+
+The script placed each strap so that its edge, not its centre, sat half a
+width before the middle of a free band, because we took pdngen's
+``-offset`` to measure to the strap's edge. pdngen measures to the centre, so
+every M8 strap sat 0.072 um off the middle of its band and its stacks' M6 pads
+touched the reserved track (and some VSS straps on M5 did the same to M7). pdngen keeps its vias off routing blockages, found
+no legal stack anywhere, and left the whole grid cut off from its pins.
+
+Fix
+---
+
+``free_band_offset`` now returns the centre's offset. M5 straps (vertical,
+0.12 um) sit in the middle of the 0.16 um free band between two reserved M7
+tracks, and M8 straps (horizontal, 0.144 um) in the middle of the band
+between two reserved M6 tracks, with VDD and VSS 5.12 um apart, which is a
+whole number of 0.256 um reserved-track periods.
+
+============================== ========== =========
+figure                         before     after
+============================== ========== =========
+grid stage time                19 min     5 s
+supply shapes on reserved M6   4,950      0
+supply shapes on reserved M7   60         0
+blockages in place             yes        yes
+pdngen result                  PDN-0179   built
+============================== ========== =========
+
+The blockages stay in the floorplan ahead of the grid, so pdngen itself
+refuses any stack that would touch a reserved track, and the grid stage and
+the floorplan check both count supply shapes on those tracks.
