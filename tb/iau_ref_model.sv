@@ -292,7 +292,7 @@ package iau_ref_pkg;
       end
     endfunction
 
-    // Groups taken by the front end, one a cycle: one bitmap row per bank, then at most four lines.
+    // Groups taken by the front end, one a cycle, each of one bitmap row per bank and at most four lines.
     function int count_groups(iau_beat beat);
       bit pending[LANES];
       int left = 0;
@@ -325,7 +325,8 @@ package iau_ref_pkg;
       return groups;
     endfunction
 
-    // Passes of the OK lanes: one line each, same-dword successors and lanes beyond the ALU width wait.
+    // Passes of the OK lanes, one line each. Lane k is served by ALU lane k % alu_lanes, and a lane waits
+    // behind a lower remaining lane on its dword or behind a lane already taken on its ALU lane.
     function int count_passes(iau_beat beat);
       bit remaining[LANES];
       int left = 0;
@@ -337,9 +338,10 @@ package iau_ref_pkg;
       if (left == 0) return 1;
       while (left > 0) begin
         bit taken[LANES];
-        int width = 0;
+        bit busy[LANES];
         int first = 0;
         while (!remaining[first]) first++;
+        for (int lane = 0; lane < LANES; lane++) busy[lane] = 0;
         for (int lane = 0; lane < LANES; lane++) begin
           bit behind = 0;
           taken[lane] = 0;
@@ -347,9 +349,9 @@ package iau_ref_pkg;
           for (int earlier = 0; earlier < lane; earlier++) begin
             if (remaining[earlier] && beat.line[earlier] == beat.line[lane] && beat.dword[earlier] == beat.dword[lane]) behind = 1;
           end
-          if (!behind && width < alu_lanes) begin
+          if (!behind && !busy[lane % alu_lanes]) begin
             taken[lane] = 1;
-            width++;
+            busy[lane % alu_lanes] = 1;
           end
         end
         for (int lane = 0; lane < LANES; lane++) begin
@@ -364,7 +366,7 @@ package iau_ref_pkg;
     endfunction
 
     // REGISTER RING
-    // Accesses to core registers; the bench answers those that meet a core reset itself.
+    // Accesses that meet a core reset are judged by the bench, not here.
     function void ring_access(bit write, bit [8:0] address, bit [15:0] value, bit [3:0] node_id,
                               output bit [15:0] data, output bit error);
       int entry = address[6:2];

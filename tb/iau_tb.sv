@@ -13,11 +13,12 @@ module iau_tb;
   localparam int READY_LATEST = SYNC_CYCLES + SWEEP_CYCLES + 6;
   localparam int REPLAY_BOUND = 24;
   localparam int ISSUE_TO_ANSWER = 4;
-  // interface.rst gives no time for moving a fill into the line buffer, so we allow 16 cycles after the fill is sampled.
+  // No time is given for moving a fill into the line buffer, so we allow 16 cycles after the fill is sampled.
   localparam int FILL_MOVE_ALLOWANCE = 16;
   localparam int BEAT_TIMEOUT = 5000;
   localparam int MAX_CYCLES = 400000;
   localparam int SETTLE_CYCLES = 8;
+  localparam int COUNTER_SETTLE = 80;                              // increments reach a counter by then
 
   typedef enum int {CORE_UNKNOWN, CORE_SETTLING, CORE_RESET, CORE_SWEEP, CORE_RUN} core_state_t;
 
@@ -163,6 +164,7 @@ module iau_tb;
   iau_rng drive_rng = new(2);
 
   int low_edges = 0;
+  longint fall_cycle = 0;
   longint rise_cycle = 0;
   longint ready_cycle = -1;
   bit offering = 0;
@@ -179,6 +181,7 @@ module iau_tb;
     if (!rst_n) begin
       low_edges++;
       if (low_edges == 1) begin
+        fall_cycle = cycle;
         if (core_state != CORE_UNKNOWN) core_state = CORE_SETTLING;
         sb.core_fall();
         stim.clear_intent();
@@ -212,16 +215,18 @@ module iau_tb;
 
   // OUTPUT RULES
   function automatic void judge_outputs();
-    if (!core_judge) return;
+    if (!(core_state inside {CORE_RESET, CORE_SWEEP, CORE_RUN})) return;
     if ($isunknown({req_ready, rsp_valid, l2_req_valid, l2_fill_credit})) begin
       fail($sformatf("control output unknown after reset: req_ready %b rsp_valid %b l2_req_valid %b l2_fill_credit %b",
                      req_ready, rsp_valid, l2_req_valid, l2_fill_credit));
     end
     if (core_state != CORE_RUN) begin
-      if (req_ready === 1'b1) fail("req_ready is 1 during the core reset");
-      if (rsp_valid === 1'b1) fail("rsp_valid during the core reset or sweep");
-      if (l2_req_valid === 1'b1) fail("l2_req_valid during the core reset or sweep");
-      if (l2_fill_credit === 1'b1) fail("fill credit returned during the core reset or sweep");
+      string when = $sformatf("%0d cycles after rst_n fell", cycle - fall_cycle);
+      if (core_state == CORE_SWEEP) when = $sformatf("%0d cycles after rst_n rose", cycle - rise_cycle);
+      if (req_ready === 1'b1) fail($sformatf("req_ready is 1 during the core reset, %s", when));
+      if (rsp_valid === 1'b1) fail($sformatf("rsp_valid (tag %0d) during the core reset or sweep, %s", rsp_tag, when));
+      if (l2_req_valid === 1'b1) fail($sformatf("l2_req_valid (line %07h) during the core reset or sweep, %s", l2_req_line, when));
+      if (l2_fill_credit === 1'b1) fail($sformatf("fill credit returned during the core reset or sweep, %s", when));
     end else if (expect_quiet) begin
       if (req_ready !== 1'b1) fail("req_ready fell in the idle unit");
       if (rsp_valid !== 1'b0 || l2_req_valid !== 1'b0 || l2_fill_credit !== 1'b0) begin
@@ -442,7 +447,8 @@ module iau_tb;
   endtask
 
   // STANDARD SET-UP
-  // Entries: 0 covers tiles 0 to 2047 from base 0; 1 has both bit-16 fields; 2 is the wrap case; 3 is not valid; 4 is small.
+  // Entry 0 covers tiles 0 to 2047 from base 0, entry 1 sets both bit-16 fields, entry 2 is the wrap case,
+  // entry 3 is not valid and entry 4 holds eight tiles.
   localparam int NONRESIDENT_TILES[6] = '{600, 608, 616, 624, 700, 1030};
 
   task automatic standard_setup();
@@ -497,7 +503,7 @@ module iau_tb;
   endtask
 
   task automatic check_pool_counters();
-    wait_idle(80);
+    wait_idle(COUNTER_SETTLE);
     foreach (NONRESIDENT_TILES[index]) check_counter(NONRESIDENT_TILES[index] / 8);
   endtask
 

@@ -127,6 +127,7 @@ package iau_tb_pkg;
     int fault_percent = 4;
     int reserved_percent = 1;
     int mask_percent = 85;
+    bit distinct_dwords = 0;
     int fresh_count = 0;
     bit [127:0] intent[BITMAP_WORDS];
 
@@ -223,7 +224,7 @@ package iau_tb_pkg;
       if (rng.chance(fault_percent)) beat.rid = rng.chance(50) ? 5'd3 : 5'd9;
       for (int lane = 0; lane < LANES; lane++) begin
         if (rng.chance(mask_percent)) begin
-          bit [31:0] address = addr_in(chosen[rng.below(count)], (first + rng.below(dword_span)) % LINE_DWORDS);
+          bit [31:0] address = addr_in(chosen[rng.below(count)], (first + (distinct_dwords ? lane : rng.below(dword_span))) % LINE_DWORDS);
           if (rng.chance(fault_percent)) begin
             if (rng.chance(50)) address[1:0] = 2'(1 + rng.below(3));
             else address[31:16] = 16'(2048 + rng.below(4000));
@@ -302,7 +303,7 @@ package iau_tb_pkg;
     endfunction
 
     // CORE RESET
-    // The port has fallen: beats in the unit are lost, and the line buffer is emptied without
+    // Once the port has fallen, beats in the unit are lost and the line buffer is emptied without
     // write-back, so the slice holds the truth again.
     function void core_fall();
       foreach (outstanding[tag]) outstanding[tag].lost = 1;
@@ -395,8 +396,8 @@ package iau_tb_pkg;
         if (lane_status !== beat.status[lane] || lane_data !== beat.data[lane]) begin
           wrong++;
           if (wrong <= 3) begin
-            detail = {detail, $sformatf(" lane %0d status %0d data %08h, expected %0d %08h;", lane, lane_status, lane_data,
-                                        beat.status[lane], beat.data[lane])};
+            detail = {detail, $sformatf(" lane %0d (address %08h) status %0d data %08h, expected %0d %08h;", lane, beat.addr[lane],
+                                        lane_status, lane_data, beat.status[lane], beat.data[lane])};
           end
         end
         if (is_atomic(beat.op) && beat.status[lane] == ST_OK) atomics_answered++;
@@ -482,8 +483,8 @@ package iau_tb_pkg;
         model.ring_access(write, address, value, node, expected_data, expected_error);
         judged = 1;
         if (error != expected_error || data != expected_data) begin
-          fail($sformatf("%s (%04h) answered error %0d data %04h, expected error %0d data %04h", access, value, error, data,
-                         expected_error, expected_data));
+          fail($sformatf("%s (%04h) answered at ring edge %0d with error %0d data %04h, expected error %0d data %04h", access, value,
+                         job.response.edge_number, error, data, expected_error, expected_data));
         end
       end
     endfunction

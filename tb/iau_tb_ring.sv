@@ -13,6 +13,9 @@ module iau_tb_ring (
 
   localparam int RESET_SETTLE = 3;
   localparam int RESPONSE_TIMEOUT = 200;
+  // No time is given for the end of the sweep to reach the ring side. We allow a two-flop synchronizer
+  // and a register, and take either answer from an access that begins that close to it.
+  localparam int SWEEP_END_ALLOWANCE = 3;
 
   iau_rng rng = new(11);
   longint edges = 0;
@@ -31,6 +34,8 @@ module iau_tb_ring (
   bit request_open = 0;
   bit busy_any = 0;
   bit busy_all = 0;
+  bit was_busy = 1;
+  longint busy_end_edge = -100;
   int frames_passed = 0;
 
   initial begin
@@ -45,7 +50,7 @@ module iau_tb_ring (
     if (kind != KIND_RESPONSE && header[13:10] == node_id) begin
       if (request_open) fail("bench: a second request was put on the ring");
       request_open = 1;
-      busy_any = core_busy;
+      busy_any = core_busy || edges - busy_end_edge <= SWEEP_END_ALLOWANCE;
       busy_all = core_busy;
     end else begin
       passing.push_back('{header, data, header_edge, 0, 0});
@@ -86,8 +91,10 @@ module iau_tb_ring (
       if (ring_out_valid !== 1'b0) fail("ring_out_valid is not 0 during a ring reset");
     end else begin
       if ($isunknown(ring_out_valid)) fail("ring_out_valid is unknown");
+      if (was_busy && !core_busy) busy_end_edge = edges;
+      was_busy = core_busy;
       if (request_open) begin
-        busy_any |= core_busy;
+        busy_any |= core_busy || edges - busy_end_edge <= SWEEP_END_ALLOWANCE;
         busy_all &= core_busy;
       end
 

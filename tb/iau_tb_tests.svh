@@ -286,6 +286,23 @@ task automatic directed_groups();
   foreach (tiles[index]) for (int line = 0; line < 4; line++) lines.push_back(line_at(tiles[index], line));
   touch(lines);
 
+  // req_valid held through beats with a two-row bank conflict
+  offer_percent = 100;
+  begin
+    int stalls_before = stall_cycles;
+    for (int round = 0; round < 48; round++) begin
+      iau_beat beat = new_beat(random_atomic());
+      for (int lane = 0; lane < LANES; lane++) begin
+        beat.set_lane(lane, addr_at(lane % 2 ? 512 : 0, rng.below(2), rng.below(32)), rng.next(), 32'(rng.below(4)));
+      end
+      send(beat);
+      if (round % 4 == 3) send(line_beat(random_atomic(), lines[rng.below(lines.size())], 0));
+    end
+    wait_idle();
+    $display("groups: %0d cycles with req_valid held against req_ready 0", stall_cycles - stalls_before);
+    if (stall_cycles == stalls_before) fail("the two-row beats never held req_ready low, so the held case was not reached");
+  end
+
   begin
     iau_beat beat;
     // eight lines of one row: two groups, eight passes
@@ -372,22 +389,6 @@ task automatic directed_groups();
     end
   end
 
-  // req_valid held through beats with a two-row bank conflict
-  offer_percent = 100;
-  begin
-    int stalls_before = stall_cycles;
-    for (int round = 0; round < 48; round++) begin
-      iau_beat beat = new_beat(random_atomic());
-      for (int lane = 0; lane < LANES; lane++) begin
-        beat.set_lane(lane, addr_at(lane % 2 ? 512 : 0, rng.below(2), rng.below(32)), rng.next(), 32'(rng.below(4)));
-      end
-      send(beat);
-      if (round % 4 == 3) send(line_beat(random_atomic(), lines[rng.below(lines.size())], 0));
-    end
-    wait_idle();
-    $display("groups: %0d cycles with req_valid held against req_ready 0", stall_cycles - stalls_before);
-    if (stall_cycles == stalls_before) fail("the two-row beats never held req_ready low, so the held case was not reached");
-  end
   flush();
 endtask
 
@@ -806,7 +807,7 @@ task automatic test_ring();
     send(beat);
     for (int round = 0; round < 5; round++) send(line_beat(OP_ADD, line_at(700, round), 0));
   end
-  wait_idle(80);
+  wait_idle(COUNTER_SETTLE);
   check_counter(600 / 8);
   check_counter(700 / 8);
   ring_check(REG_CNT_INDEX);
@@ -815,7 +816,7 @@ task automatic test_ring();
 
   // saturation at 255, then writes through the ring
   for (int round = 0; round < 20; round++) send(line_beat(OP_ADD, line_at(1030, round), 0));
-  wait_idle(80);
+  wait_idle(COUNTER_SETTLE);
   check_counter(1030 / 8);
   ring_write(REG_CNT_INDEX, 16'(1030 / 8));
   ring_write(REG_CNT_DATA, 16'd250);
@@ -824,7 +825,7 @@ task automatic test_ring();
     for (int lane = 0; lane < 4; lane++) beat.set_lane(lane, addr_at(1030, lane, lane), 1);
     send(beat);
   end
-  wait_idle(80);
+  wait_idle(COUNTER_SETTLE);
   check_counter(1030 / 8);
   ring_write(REG_CNT_INDEX, 16'(1030 / 8));
   ring_write(REG_CNT_DATA, 16'd0);
@@ -833,7 +834,7 @@ task automatic test_ring();
     for (int lane = 0; lane < 3; lane++) beat.set_lane(lane, addr_at(1030, 20 + lane, lane), 1);
     send(beat);
   end
-  wait_idle(80);
+  wait_idle(COUNTER_SETTLE);
   check_counter(1030 / 8);
 
   // map updates turn lanes resident and back
@@ -843,7 +844,7 @@ task automatic test_ring();
     map_tiles(602, 602, 1);
     send(line_beat(OP_ADD, line_at(602, round), 0));
   end
-  wait_idle(80);
+  wait_idle(COUNTER_SETTLE);
   check_counter(600 / 8);
 
   // the table in use by beats after ring writes
@@ -982,7 +983,7 @@ task automatic ring_reset_alone();
     end
   join
   stop_traffic = 0;
-  wait_idle(80);
+  wait_idle(COUNTER_SETTLE);
 
   // the table and counters kept their contents
   for (int entry = 0; entry < 6; entry++) begin
@@ -999,7 +1000,6 @@ endtask
 // RANDOM ALL-HIT TRAFFIC
 task automatic test_hits();
   standard_setup();
-  directed_groups();
   stim.pool_from('{0, 1, 128, 256, 384, 512, 640, 2, 129, 257, 385, 513}, 4);
   touch(stim.pool);
   for (int passes = 0; passes <= LANES; passes++) begin
@@ -1009,11 +1009,13 @@ task automatic test_hits();
   stim.fault_percent = 0;
   stim.reserved_percent = 0;
   bubble_percent = 0;
-  for (int round = 0; round < 6; round++) begin
-    stim.most_lines = 1 + round;
+  for (int round = 0; round < 8; round++) begin
+    stim.most_lines = 1 + round % 6;
+    stim.distinct_dwords = round < 2;
     stim.dword_span = round % 2 ? 32 : 6;
-    random_traffic(100);
+    random_traffic(80);
   end
+  stim.distinct_dwords = 0;
   wait_idle();
   for (int passes = 1; passes <= LANES; passes++) begin
     if (sb.count_by_passes[passes] > 0) begin
@@ -1021,6 +1023,7 @@ task automatic test_hits();
     end
   end
   flush();
+  directed_groups();
 endtask
 
 // RANDOM
