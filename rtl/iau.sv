@@ -109,10 +109,9 @@ module iau #(
   logic [127:0]          map_word_data;
   logic                  map_commit;
   logic                  count_push;
-  logic [3:0]            count_line_valid;
-  logic [3:0][16:0]      count_line_tile;
-  logic [3:0][4:0]       count_line_lanes;
-  logic [3:0][7:0]       count_row;
+  logic [3:0]            count_valid;
+  logic [3:0][13:0]      count_group;
+  logic [3:0][4:0]       count_amount;
   logic                  count_room;
   logic                  core_ready;
 
@@ -127,7 +126,9 @@ module iau #(
   logic                  counter_started;
   logic [15:0]           counter_rdata;
 
-  iau_intake u_intake (
+  iau_intake #(
+    .ALU_LANES (ALU_LANES)
+  ) u_intake (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
@@ -153,10 +154,9 @@ module iau #(
     .map_word_data    (map_word_data),
     .map_commit       (map_commit),
     .count_push       (count_push),
-    .count_line_valid (count_line_valid),
-    .count_line_tile  (count_line_tile),
-    .count_line_lanes (count_line_lanes),
-    .count_row        (count_row),
+    .count_valid      (count_valid),
+    .count_group      (count_group),
+    .count_amount     (count_amount),
     .count_room       (count_room),
     .core_ready       (core_ready),
     .fe_valid         (fe_valid),
@@ -206,11 +206,11 @@ module iau #(
     .map_word_index   (map_word_index),
     .map_word_data    (map_word_data),
     .map_commit       (map_commit),
+    .group_in_rl      (fe_valid),
     .count_push       (count_push),
-    .count_line_valid (count_line_valid),
-    .count_line_tile  (count_line_tile),
-    .count_line_lanes (count_line_lanes),
-    .count_row        (count_row),
+    .count_valid      (count_valid),
+    .count_group      (count_group),
+    .count_amount     (count_amount),
     .count_room       (count_room),
     .core_ready       (core_ready),
     .reg_request      (reg_request),

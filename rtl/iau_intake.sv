@@ -1,7 +1,9 @@
-// Request intake: input registers, tile mapping, grouping of lanes and the RL stage register.
+// Request intake: beat entries, tile mapping, grouping of lanes and the RL stage register.
 module iau_intake
   import iau_pkg::*;
-(
+#(
+  parameter int ALU_LANES = ALU_LANES_DEFAULT
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -33,10 +35,9 @@ module iau_intake
   output logic [127:0]          map_word_data,
   output logic                  map_commit,
   output logic                  count_push,
-  output logic [3:0]            count_line_valid,
-  output logic [3:0][16:0]      count_line_tile,
-  output logic [3:0][4:0]       count_line_lanes,
-  output logic [3:0][7:0]       count_row,
+  output logic [3:0]            count_valid,
+  output logic [3:0][13:0]      count_group,
+  output logic [3:0][4:0]       count_amount,
   input  logic                  count_room,
   input  logic                  core_ready,
 
@@ -60,137 +61,121 @@ module iau_intake
   input  logic                  hold_intake
 );
 
+  // Beat lanes that share one ALU lane
+  localparam int LANE_SETS = (LANES + ALU_LANES - 1) / ALU_LANES;
+
+  // Registers named *_n_q hold the complement of their value. The library's flip-flops
+  // have an inverted output only, so this puts the inversion into the logic around them
+  // instead of an inverter on every bit.
+
   // DECLARATIONS
-  logic                  control_clk;
-  logic                  control_enable;
-  logic                  second_clk;
-  logic                  input_clk;
-  logic                  rl_clk;
-  logic                  rl_enable;
-  logic                  operand_clk;
-  logic                  operand_enable;
+  logic                   control_clk;
+  logic                   control_enable;
+  logic [1:0]             entry_clk;
+  logic [1:0]             entry_load;
+  logic                   rl_clk;
+  logic                   rl_enable;
+  logic                   beat_clk;
+  logic                   beat_enable;
 
-  logic                  ready_q;
-  logic                  second_valid_q;
-  logic [3:0]            second_op_q;
-  logic [4:0]            second_rid_q;
-  logic [7:0]            second_tag_q;
-  logic [15:0]           second_mask_q;
-  logic [511:0]          second_addr_q;
-  logic [511:0]          second_operand_q;
-  logic [511:0]          second_compare_q;
+  logic                   ready_q;
+  logic [3:0]             pace_q;           // cycles left with req_ready low
+  logic [1:0]             entry_valid_q;
+  logic                   write_select_q;   // entry that takes the next beat
+  logic [1:0]             in_tm_q;          // one-hot: the entry in TM
 
-  logic                  input_valid_q;
-  logic [3:0]            input_op_q;
-  logic [7:0]            input_tag_q;
-  logic [15:0]           input_mask_q;
-  logic [15:0][31:0]     input_addr_q;
-  logic [511:0]          input_operand_q;
-  logic [511:0]          input_compare_q;
-  logic [16:0]           input_base_q;
-  logic [16:0]           input_count_q;
-  logic                  input_entry_valid_q;
-  logic [15:0]           input_pending_q;  // lanes not yet carried by a group
-  logic                  input_first_q;    // next group is the beat's first
+  // Fields of the two beat entries, each zero unless its beat is in TM
+  logic [1:0][3:0]        entry_op;
+  logic [1:0][7:0]        entry_tag;
+  logic [1:0][15:0]       entry_mask;
+  logic [1:0][15:0]       entry_candidate;
+  logic [1:0][15:0][16:0] entry_tile;
+  logic [1:0][15:0][8:0]  entry_line;
+  logic [1:0][15:0][4:0]  entry_dword;
+  logic [1:0]             entry_word_high;    // MAP word number bit 9
+  logic [1:0][511:0]      entry_operand;
+  logic [1:0][511:0]      entry_compare;
 
-  logic                  drain_q;          // a MAP or FLUSH is in the core
-  logic                  drain_map_q;
-  logic                  map_wait_q;       // bitmap word being written
+  logic [15:0]            pending_q;        // lanes not yet carried by a group
+  logic                   first_q;          // next group is the beat's first
+  logic                   drain_q;          // a MAP or FLUSH is in the core
+  logic                   drain_map_q;
+  logic                   map_wait_q;       // bitmap word being written
 
-  logic                  rl_valid_q;
-  logic                  rl_first_q;
-  logic                  rl_last_q;
-  logic [3:0]            rl_op_q;
-  logic [7:0]            rl_tag_q;
-  logic [15:0]           rl_member_q;
-  logic [15:0]           rl_candidate_q;   // member lanes that take a residency status
-  logic [15:0][1:0]      rl_static_q;      // status of dropped lanes
-  logic [3:0][25:0]      rl_line_q;
-  logic [3:0]            rl_line_valid_q;
-  logic [15:0][1:0]      rl_lane_line_q;
-  logic [15:0][4:0]      rl_lane_dword_q;
-  logic [3:0][7:0]       rl_row_q;
-  logic [511:0]          rl_operand_q;
-  logic [511:0]          rl_compare_q;
-  logic                  rl_held_q;        // residency bits kept in rl_resident_q
-  logic [3:0]            rl_resident_q;
+  logic                   rl_valid_q;
+  logic                   rl_first_q;
+  logic                   rl_last_q;
+  logic [15:0]            rl_member_q;
+  logic [15:0]            rl_candidate_q;   // member lanes that take a residency status
+  logic [3:0][25:0]       rl_line_n_q;
+  logic [3:0]             rl_line_valid_q;
+  logic [15:0][1:0]       rl_lane_line_q;
+  logic                   rl_held_q;        // residency bits kept in rl_resident_q
+  logic [3:0]             rl_resident_q;
+  logic [3:0]             rl_op_n_q;
+  logic [7:0]             rl_tag_n_q;
+  logic [15:0]            rl_mask_n_q;
+  logic [15:0][4:0]       rl_dword_n_q;
+  logic [511:0]           rl_operand_n_q;
+  logic [511:0]           rl_compare_n_q;
 
-  logic                  accept;
-  logic                  input_free;
-  logic                  input_load;
-  logic                  second_load;
-  logic                  second_valid_next;
-  logic                  ready_next;
+  logic                   accept;
+  logic                   special_in;
+  logic                   reserved_in;
+  logic [15:0][17:0]      tile_sum;
+  logic [15:0]            lane_fault;
+  logic [15:0]            lane_candidate;
+  logic [LANE_SETS:0]     passes_at_least;
+  logic [3:0]             pace_load;
+  logic [3:0]             pace_next;
+  logic [1:0]             entry_valid_next;
 
-  logic [3:0]            next_op;
-  logic [7:0]            next_tag;
-  logic [15:0]           next_mask;
-  logic [511:0]          next_addr;
-  logic [511:0]          next_operand;
-  logic [511:0]          next_compare;
+  logic                   tm_valid;
+  logic [3:0]             tm_op;
+  logic [15:0]            tm_candidate;
+  logic [15:0][16:0]      tm_tile;
+  logic [15:0][8:0]       tm_line;
+  logic                   special;
+  logic                   is_map;
+  logic [15:0]            pending_candidate;
 
-  logic                  special;
-  logic                  is_map;
-  logic                  beat_fault;
-  logic [15:0][17:0]     tile_sum;
-  logic [15:0]           fault;
-  logic [15:0]           candidate;
-  logic [15:0][1:0]      static_status;
-  logic [15:0][1:0]      lane_bank;
-  logic [15:0][7:0]      lane_row;
-  logic [15:0]           pending_candidate;
-  logic [15:0]           lane_ok;
-  logic [3:0][15:0]      in_bank;
-  logic [15:0]           first_in_bank;
-  logic [3:0][7:0]       chosen_row;
-  logic [15:0]           eligible;
-  logic [15:0][15:0]     same_line;        // lower lanes only
-  logic [15:0][15:0]     same_class;       // same bank and row, lower lanes only
-  logic [15:0][15:0]     same_bank;
-  logic [15:0][15:0]     leader_of;        // one-hot: the lowest lane of the line
-  logic [15:0]           line_first;
-  logic                  one_class_per_bank;
-  logic [15:0]           leader;
-  logic [15:0][2:0]      leader_rank;
-  logic [3:0][4:0]       quad_count;       // counts in thermometer form
-  logic [3:0][4:0]       quads_below;
-  logic [15:0][4:0]      inside_quad;
-  logic [15:0][4:0]      leaders_below;
-  logic [3:0][4:0]       line_quad_count;
-  logic [4:0]            line_total;
-  logic [15:0]           chosen_leader;
-  logic [15:0]           member_candidate;
-  logic [15:0][1:0]      lane_line;
-  logic [3:0][25:0]      group_line;
-  logic [3:0]            group_line_valid;
-  logic [15:0]           member;
-  logic                  tm_last;
-  logic                  tm_open;
-  logic                  rl_free;
-  logic                  tm_advance;
-  logic                  beat_leave;
+  logic [15:0][15:0]      same_bank;        // lower lanes only
+  logic [15:0][15:0]      other_row;        // same bank, another row, lower lanes only
+  logic [15:0][15:0]      same_line;        // lower lanes only
+  logic [15:0][15:0]      same_row;
+  logic [15:0][15:0]      same_low;         // tile bits below the bank, and line in the tile
+  logic [15:0]            line_first;
+  logic [15:0][15:0]      leader_of;        // one-hot: the lowest candidate of the line
+  logic [15:0]            first_in_bank;
+  logic [3:0][7:0]        chosen_row;
+  logic [3:0]             bank_used;
+  logic [15:0]            eligible;
+  logic [15:0]            leader;
+  logic [3:0][4:0]        quad_count;       // counts in thermometer form
+  logic [3:0][4:0]        quads_below;
+  logic [15:0][4:0]       leaders_below;
+  logic [15:0]            chosen;
+  logic [15:0][1:0]       rank;
+  logic [15:0]            member_candidate;
+  logic [15:0][1:0]       lane_line;
+  logic [3:0][25:0]       group_line;
+  logic [3:0]             group_line_valid;
+  logic [15:0]            member;
+  logic                   one_class_per_bank;
+  logic [3:0][4:0]        line_quad_count;
+  logic [4:0]             line_total;
+  logic                   tm_last;
+  logic                   tm_open;
+  logic                   rl_free;
+  logic                   tm_advance;
+  logic                   beat_leave;
 
-  logic [3:0]            live_resident;
-  logic [3:0][15:0]      on_line;
-  logic [3:0]            resident;
+  logic [3:0][25:0]       rl_line;
+  logic [3:0]             live_resident;
+  logic [3:0]             resident;
+  logic [3:0][15:0]       on_line;
 
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [7:0][1:0] pairs;
-    logic [3:0][2:0] quads;
-    logic [1:0][3:0] octets;
-    for (int p = 0; p < 8; p++) begin
-      pairs[p] = {1'b0, bits[2*p]} + {1'b0, bits[2*p+1]};
-    end
-    for (int q = 0; q < 4; q++) begin
-      quads[q] = {1'b0, pairs[2*q]} + {1'b0, pairs[2*q+1]};
-    end
-    for (int o = 0; o < 2; o++) begin
-      octets[o] = {1'b0, quads[2*o]} + {1'b0, quads[2*o+1]};
-    end
-    return {1'b0, octets[0]} + {1'b0, octets[1]};
-  endfunction
-
-  // Sum of two counts in thermometer form, bit k set for more than k, saturated at five
+  // Sum of two counts in thermometer form, bit k set for more than k, saturated at the width
   function automatic logic [4:0] add_counts(input logic [4:0] left, input logic [4:0] right);
     logic [5:0] left_at_least;
     logic [5:0] right_at_least;
@@ -207,15 +192,28 @@ module iau_intake
   endfunction
 
   function automatic logic [4:0] count_quad(input logic [3:0] bits);
-    return add_counts(add_counts({4'b0000, bits[0]}, {4'b0000, bits[1]}), add_counts({4'b0000, bits[2]}, {4'b0000, bits[3]}));
+    logic [4:0] total;
+    total[0] = |bits;
+    total[1] = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
+    total[2] = (bits[0] & bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3] & (bits[0] | bits[1]));
+    total[3] = &bits;
+    total[4] = 1'b0;
+    return total;
+  endfunction
+
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [4:0] total;
+    total = '0;
+    for (int k = 0; k < 16; k++) begin
+      total = total + {4'd0, bits[k]};
+    end
+    return total;
   endfunction
 
   // CLOCK GATES
-  // Each register group has its own gate in place of load enables, so the late group
-  // decision ends at one gate instead of fanning out to every flop of a beat.
-  assign control_enable = ~rst_n | req_valid | ~ready_q | second_valid_q | input_valid_q | rl_valid_q | drain_q | map_wait_q | hold_intake;
+  assign control_enable = ~rst_n | req_valid | ~ready_q | (|entry_valid_q) | rl_valid_q | drain_q | map_wait_q | hold_intake;
   assign rl_enable = tm_advance;
-  assign operand_enable = tm_advance & input_first_q;
+  assign beat_enable = tm_advance & first_q;
 
   iau_clock_gate u_control_gate (
     .clk         (clk),
@@ -224,19 +222,14 @@ module iau_intake
     .gclk        (control_clk)
   );
 
-  iau_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (second_load),
-    .test_enable (scan_en),
-    .gclk        (second_clk)
-  );
-
-  iau_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (input_load),
-    .test_enable (scan_en),
-    .gclk        (input_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_entry_gate
+    iau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+  end
 
   iau_clock_gate u_rl_gate (
     .clk         (clk),
@@ -245,110 +238,174 @@ module iau_intake
     .gclk        (rl_clk)
   );
 
-  iau_clock_gate u_operand_gate (
+  iau_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (operand_enable),
+    .enable      (beat_enable),
     .test_enable (scan_en),
-    .gclk        (operand_clk)
+    .gclk        (beat_clk)
   );
 
   // ACCEPT
   assign accept = req_valid & ready_q;
-  assign input_free = ~input_valid_q | beat_leave;
-  assign input_load = input_free & (second_valid_q | accept);
-  assign second_load = accept & ~input_free;
-  assign second_valid_next = ~input_free & (second_valid_q | accept);
-  assign ready_next = ~second_valid_next & core_ready & ~hold_intake;
   assign req_ready = ready_q;
+  assign entry_load[0] = accept & ~write_select_q;
+  assign entry_load[1] = accept & write_select_q;
 
-  assign next_op = second_valid_q ? second_op_q : req_op;
-  assign next_tag = second_valid_q ? second_tag_q : req_tag;
-  assign next_mask = second_valid_q ? second_mask_q : req_mask;
-  assign next_addr = second_valid_q ? second_addr_q : req_addr;
-  assign next_operand = second_valid_q ? second_operand_q : req_operand;
-  assign next_compare = second_valid_q ? second_compare_q : req_compare;
+  // TILE MAPPING AND FAULTS
+  // The table is read by the beat on the port, so that each entry holds global tiles
+  // and the TM cycle starts from registers.
+  assign table_entry = req_rid;
+  assign special_in = (req_op == OP_MAP) | (req_op == OP_FLUSH);
+  assign reserved_in = req_op[3:2] == 2'b11;
 
-  // The table is read by the incoming beat's ID, so the entry arrives in TM from a register
-  assign table_entry = second_valid_q ? second_rid_q : req_rid;
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      tile_sum[lane] = {1'b0, table_base} + {2'b00, req_addr[32*lane+16 +: 16]};
+      lane_fault[lane] = ~table_valid | reserved_in | (req_addr[32*lane +: 2] != 2'b00) | ({1'b0, req_addr[32*lane+16 +: 16]} >= table_count) | tile_sum[lane][17];
+      lane_candidate[lane] = req_mask[lane] & ~lane_fault[lane] & ~special_in;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [3:0]        op_q;
+    logic [7:0]        tag_q;
+    logic [15:0]       mask_q;
+    logic [15:0]       candidate_n_q;
+    logic [15:0][16:0] tile_n_q;
+    logic [15:0][8:0]  line_q;
+    logic [15:0][4:0]  dword_q;
+    logic              word_high_q;
+    logic [511:0]      operand_q;
+    logic [511:0]      compare_q;
+
+    always_ff @(posedge entry_clk[e]) begin
+      op_q <= req_op;
+      tag_q <= req_tag;
+      mask_q <= req_mask;
+      candidate_n_q <= ~lane_candidate;
+      word_high_q <= req_addr[16];
+      operand_q <= req_operand;
+      compare_q <= req_compare;
+      for (int lane = 0; lane < LANES; lane++) begin
+        tile_n_q[lane] <= ~tile_sum[lane][16:0];
+        line_q[lane] <= req_addr[32*lane+7 +: 9];
+        dword_q[lane] <= req_addr[32*lane+2 +: 5];
+      end
+    end
+
+    // Each entry shows its beat only while the beat is in TM
+    assign entry_op[e] = op_q & {4{in_tm_q[e]}};
+    assign entry_tag[e] = tag_q & {8{in_tm_q[e]}};
+    assign entry_mask[e] = mask_q & {16{in_tm_q[e]}};
+    assign entry_candidate[e] = ~candidate_n_q & {16{in_tm_q[e]}};
+    assign entry_tile[e] = ~tile_n_q & {272{in_tm_q[e]}};
+    assign entry_line[e] = line_q & {144{in_tm_q[e]}};
+    assign entry_dword[e] = dword_q & {80{in_tm_q[e]}};
+    assign entry_word_high[e] = word_high_q & in_tm_q[e];
+    assign entry_operand[e] = operand_q & {512{in_tm_q[e]}};
+    assign entry_compare[e] = compare_q & {512{in_tm_q[e]}};
+  end
+
+  // PACING
+  // A beat needs as many passes as the most active lanes on one ALU lane, so req_ready
+  // stays low for the passes after the first. MAP, FLUSH and reserved opcodes issue at
+  // most one pass.
+  always_comb begin
+    passes_at_least = '0;
+    for (int alu = 0; alu < ALU_LANES; alu++) begin
+      int active;
+      active = 0;
+      for (int lane = alu; lane < LANES; lane += ALU_LANES) begin
+        active = active + int'(req_mask[lane]);
+      end
+      for (int count = 0; count <= LANE_SETS; count++) begin
+        passes_at_least[count] = passes_at_least[count] | (active >= count);
+      end
+    end
+    pace_load = '0;
+    for (int count = 2; count <= LANE_SETS; count++) begin
+      if (passes_at_least[count]) begin
+        pace_load = 4'(count - 1);
+      end
+    end
+  end
+
+  always_comb begin
+    if (accept && req_op < OP_MAP) begin
+      pace_next = pace_load;
+    end else if (pace_q != 4'd0) begin
+      pace_next = pace_q - 4'd1;
+    end else begin
+      pace_next = 4'd0;
+    end
+  end
+
+  // ENTRY CONTROL
+  // An entry is free again once the last group of its beat has left TM. req_ready is high
+  // only while one entry will be free after the edge, so the beat already on its way when
+  // TM stalls still finds room.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_valid_next[e] = (entry_valid_q[e] & ~(beat_leave & in_tm_q[e])) | entry_load[e];
+    end
+  end
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      second_valid_q <= 1'b0;
-      input_valid_q <= 1'b0;
+      pace_q <= 4'd0;
+      entry_valid_q <= '0;
+      write_select_q <= 1'b0;
+      in_tm_q <= 2'b01;
     end else begin
-      ready_q <= ready_next;
-      second_valid_q <= second_valid_next;
-      input_valid_q <= input_load | (input_valid_q & ~beat_leave);
+      ready_q <= ~(&entry_valid_next) & core_ready & ~hold_intake & (pace_next == 4'd0);
+      pace_q <= pace_next;
+      entry_valid_q <= entry_valid_next;
+      write_select_q <= write_select_q ^ accept;
+      if (beat_leave) begin
+        in_tm_q <= {in_tm_q[0], in_tm_q[1]};
+      end
     end
   end
 
-  always_ff @(posedge second_clk) begin
-    second_op_q <= req_op;
-    second_rid_q <= req_rid;
-    second_tag_q <= req_tag;
-    second_mask_q <= req_mask;
-    second_addr_q <= req_addr;
-    second_operand_q <= req_operand;
-    second_compare_q <= req_compare;
-  end
-
-  always_ff @(posedge input_clk) begin
-    input_op_q <= next_op;
-    input_tag_q <= next_tag;
-    input_mask_q <= next_mask;
-    input_addr_q <= next_addr;
-    input_operand_q <= next_operand;
-    input_compare_q <= next_compare;
-    input_base_q <= table_base;
-    input_count_q <= table_count;
-    input_entry_valid_q <= table_valid;
-  end
-
-  // TILE MAPPING AND FAULTS
-  assign special = (input_op_q == OP_MAP) | (input_op_q == OP_FLUSH);
-  assign is_map = input_op_q == OP_MAP;
-  assign beat_fault = ~input_entry_valid_q | (input_op_q[3:2] == 2'b11);
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      tile_sum[lane] = {1'b0, input_base_q} + {2'b00, input_addr_q[lane][31:16]};
-      fault[lane] = beat_fault | (input_addr_q[lane][1:0] != 2'b00) | ({1'b0, input_addr_q[lane][31:16]} >= input_count_q) | tile_sum[lane][17];
-      candidate[lane] = input_mask_q[lane] & ~fault[lane] & ~special;
-      static_status[lane] = input_mask_q[lane] ? ST_FAULT : ST_INACTIVE;
-      lane_bank[lane] = tile_sum[lane][8:7];
-      lane_row[lane] = tile_sum[lane][16:9];
-    end
-  end
-
-  assign pending_candidate = input_pending_q & candidate;
+  // TM: CURRENT BEAT
+  assign tm_valid = |(entry_valid_q & in_tm_q);
+  assign tm_op = entry_op[0] | entry_op[1];
+  assign tm_candidate = entry_candidate[0] | entry_candidate[1];
+  assign tm_tile = entry_tile[0] | entry_tile[1];
+  assign tm_line = entry_line[0] | entry_line[1];
+  assign special = (tm_op == OP_MAP) | (tm_op == OP_FLUSH);
+  assign is_map = tm_op == OP_MAP;
+  assign pending_candidate = pending_q & tm_candidate;
 
   // LANE RELATIONS
-  // Lanes of one beat share the base tile, so equal offsets above the dword mean one line
+  // Candidates of one line share their state, so the lowest candidate of a line leads it
+  // in every group, and a bank's row decides for all lanes of the line at once.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ok[lane] = input_mask_q[lane] & (input_addr_q[lane][1:0] == 2'b00);
       for (int other = 0; other < LANES; other++) begin
         if (other < lane) begin
-          same_line[lane][other] = input_addr_q[lane][31:7] == input_addr_q[other][31:7];
-          same_class[lane][other] = tile_sum[lane][16:7] == tile_sum[other][16:7];
-          same_bank[lane][other] = tile_sum[lane][8:7] == tile_sum[other][8:7];
+          same_bank[lane][other] = tm_tile[lane][8:7] == tm_tile[other][8:7];
+          same_row[lane][other] = tm_tile[lane][16:9] == tm_tile[other][16:9];
+          same_low[lane][other] = {tm_tile[lane][6:0], tm_line[lane]} == {tm_tile[other][6:0], tm_line[other]};
+          other_row[lane][other] = same_bank[lane][other] & ~same_row[lane][other];
+          same_line[lane][other] = same_bank[lane][other] & same_row[lane][other] & same_low[lane][other];
         end else begin
-          same_line[lane][other] = 1'b0;
-          same_class[lane][other] = 1'b0;
           same_bank[lane][other] = 1'b0;
+          same_row[lane][other] = 1'b0;
+          same_low[lane][other] = 1'b0;
+          other_row[lane][other] = 1'b0;
+          same_line[lane][other] = 1'b0;
         end
       end
     end
   end
 
-  // The lowest lane of a line that passes the lane checks is a candidate whenever any lane of
-  // the line is, because tile faults and pending state are shared by the whole line.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       line_first[lane] = 1'b1;
       for (int other = 0; other < lane; other++) begin
-        line_first[lane] = line_first[lane] & ~(lane_ok[other] & same_line[lane][other]);
+        line_first[lane] = line_first[lane] & ~(tm_candidate[other] & same_line[lane][other]);
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -356,7 +413,7 @@ module iau_intake
         if (other == lane) begin
           leader_of[lane][other] = line_first[lane];
         end else if (other < lane) begin
-          leader_of[lane][other] = same_line[lane][other] & line_first[other] & lane_ok[other];
+          leader_of[lane][other] = same_line[lane][other] & line_first[other] & tm_candidate[other];
         end else begin
           leader_of[lane][other] = 1'b0;
         end
@@ -374,45 +431,42 @@ module iau_intake
     end
     for (int bank = 0; bank < 4; bank++) begin
       chosen_row[bank] = '0;
+      bank_used[bank] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        in_bank[bank][lane] = pending_candidate[lane] & (lane_bank[lane] == bank[1:0]);
-        chosen_row[bank] = chosen_row[bank] | ({8{first_in_bank[lane] & (lane_bank[lane] == bank[1:0])}} & lane_row[lane]);
+        if (first_in_bank[lane] && tm_tile[lane][8:7] == bank[1:0]) begin
+          chosen_row[bank] = chosen_row[bank] | tm_tile[lane][16:9];
+          bank_used[bank] = 1'b1;
+        end
       end
     end
-  end
-
-  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      eligible[lane] = first_in_bank[lane];
+      eligible[lane] = pending_candidate[lane];
       for (int other = 0; other < lane; other++) begin
-        eligible[lane] = eligible[lane] | (first_in_bank[other] & same_class[lane][other]);
+        eligible[lane] = eligible[lane] & ~(first_in_bank[other] & other_row[lane][other]);
       end
-      eligible[lane] = eligible[lane] & pending_candidate[lane];
+      leader[lane] = eligible[lane] & line_first[lane];
     end
   end
 
   // FIRST FOUR LINES
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      leader[lane] = eligible[lane] & line_first[lane];
-    end
     for (int quad = 0; quad < 4; quad++) begin
       quad_count[quad] = count_quad(leader[4*quad +: 4]);
     end
     quads_below[0] = '0;
     quads_below[1] = quad_count[0];
     quads_below[2] = add_counts(quad_count[0], quad_count[1]);
-    quads_below[3] = add_counts(quads_below[2], quad_count[2]);
+    quads_below[3] = add_counts(add_counts(quad_count[0], quad_count[1]), quad_count[2]);
     for (int lane = 0; lane < LANES; lane++) begin
-      inside_quad[lane] = '0;
+      logic [3:0] below;
+      below = '0;
       for (int other = 4 * (lane / 4); other < lane; other++) begin
-        inside_quad[lane] = add_counts(inside_quad[lane], {4'b0000, leader[other]});
+        below[other % 4] = leader[other];
       end
-      leaders_below[lane] = add_counts(quads_below[lane / 4], inside_quad[lane]);
-      leader_rank[lane][2] = leaders_below[lane][3];
-      leader_rank[lane][1] = leaders_below[lane][1] & ~leaders_below[lane][3];
-      leader_rank[lane][0] = (leaders_below[lane][0] & ~leaders_below[lane][1]) | (leaders_below[lane][2] & ~leaders_below[lane][3]);
-      chosen_leader[lane] = leader[lane] & ~leader_rank[lane][2];
+      leaders_below[lane] = add_counts(quads_below[lane / 4], count_quad(below));
+      chosen[lane] = leader[lane] & ~leaders_below[lane][3];
+      rank[lane][1] = leaders_below[lane][1];
+      rank[lane][0] = (leaders_below[lane][0] & ~leaders_below[lane][1]) | leaders_below[lane][2];
     end
   end
 
@@ -421,20 +475,17 @@ module iau_intake
       member_candidate[lane] = 1'b0;
       lane_line[lane] = 2'd0;
       for (int other = 0; other <= lane; other++) begin
-        member_candidate[lane] = member_candidate[lane] | (leader_of[lane][other] & ~leader_rank[other][2]);
-        lane_line[lane] = lane_line[lane] | ({2{leader_of[lane][other]}} & leader_rank[other][1:0]);
+        member_candidate[lane] = member_candidate[lane] | (leader_of[lane][other] & chosen[other]);
+        lane_line[lane] = lane_line[lane] | ({2{leader_of[lane][other]}} & rank[other]);
       end
-      member_candidate[lane] = member_candidate[lane] & eligible[lane];
+      member_candidate[lane] = member_candidate[lane] & pending_candidate[lane];
     end
-  end
-
-  always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       group_line[slot] = '0;
       group_line_valid[slot] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (chosen_leader[lane] && leader_rank[lane][1:0] == slot[1:0]) begin
-          group_line[slot] = group_line[slot] | {tile_sum[lane][16:0], input_addr_q[lane][15:7]};
+        if (chosen[lane] && rank[lane] == slot[1:0]) begin
+          group_line[slot] = group_line[slot] | {tm_tile[lane], tm_line[lane]};
           group_line_valid[slot] = 1'b1;
         end
       end
@@ -442,18 +493,15 @@ module iau_intake
   end
 
   // LAST GROUP
-  // The beat ends with this group when every pending candidate shares its bank's row and the
-  // candidates lie on at most four lines, which is known without the member choice.
+  // The beat ends with this group when every pending candidate shares its bank's row and
+  // the candidates lie on at most four lines, which is known without the member choice.
   always_comb begin
     one_class_per_bank = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < lane; other++) begin
-        one_class_per_bank = one_class_per_bank & ~(pending_candidate[lane] & pending_candidate[other] & same_bank[lane][other] & ~same_class[lane][other]);
+        one_class_per_bank = one_class_per_bank & ~(pending_candidate[lane] & pending_candidate[other] & other_row[lane][other]);
       end
     end
-  end
-
-  always_comb begin
     for (int quad = 0; quad < 4; quad++) begin
       line_quad_count[quad] = count_quad(pending_candidate[4*quad +: 4] & line_first[4*quad +: 4]);
     end
@@ -464,40 +512,42 @@ module iau_intake
 
   // GROUP ADVANCE
   // Dropped lanes ride on the first group, and MAP or FLUSH carries no lane
-  assign member = special ? 16'd0 : (member_candidate | ({16{input_first_q}} & ~candidate));
+  assign member = special ? 16'd0 : (member_candidate | ({16{first_q}} & ~tm_candidate));
   assign tm_open = ~drain_q & ~map_wait_q;
   assign rl_free = ~rl_valid_q | cl_take;
-  assign tm_advance = input_valid_q & tm_open & rl_free & (special ? (~rl_valid_q & core_idle) : count_room);
+  assign tm_advance = tm_valid & tm_open & rl_free & (special ? (~rl_valid_q & core_idle) : count_room);
   assign beat_leave = tm_advance & tm_last;
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      input_pending_q <= '0;
-      input_first_q <= 1'b0;
-    end else if (input_load) begin
-      input_pending_q <= '1;
-      input_first_q <= 1'b1;
+      pending_q <= '1;
+      first_q <= 1'b1;
+    end else if (beat_leave) begin
+      pending_q <= '1;
+      first_q <= 1'b1;
     end else if (tm_advance) begin
-      input_pending_q <= input_pending_q & ~member_candidate;
-      input_first_q <= 1'b0;
+      pending_q <= pending_q & ~member_candidate;
+      first_q <= 1'b0;
     end
   end
 
   // BITMAP LOOKUP
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      lookup_enable[bank] = input_valid_q & tm_open & (|in_bank[bank]);
+      lookup_enable[bank] = tm_valid & tm_open & bank_used[bank];
       lookup_row[bank] = chosen_row[bank];
     end
   end
 
-  assign front_active = input_valid_q | rl_valid_q | map_wait_q;
+  assign front_active = (|entry_valid_q) | rl_valid_q | map_wait_q;
 
   // MAP AND FLUSH
-  // A MAP word is written at flush_done, and TM stays closed for that write cycle
+  // The word number is taken when the MAP leaves TM, since its entry may then take a new
+  // beat. The word itself stays in the RL operand register until the write, because TM
+  // is closed until then.
   assign map_load = tm_advance & is_map;
-  assign map_word_index = input_addr_q[0][16:7];
-  assign map_word_data = input_operand_q[127:0];
+  assign map_word_index = {|entry_word_high, tm_line[0]};
+  assign map_word_data = fe_operand[127:0];
   assign map_commit = drain_q & drain_map_q & flush_done;
 
   always_ff @(posedge control_clk) begin
@@ -532,25 +582,25 @@ module iau_intake
   end
 
   always_ff @(posedge rl_clk) begin
-    rl_first_q <= input_first_q;
+    rl_first_q <= first_q;
     rl_last_q <= tm_last;
-    rl_op_q <= input_op_q;
-    rl_tag_q <= input_tag_q;
     rl_member_q <= member;
     rl_candidate_q <= member_candidate;
-    rl_static_q <= static_status;
-    rl_line_q <= group_line;
     rl_line_valid_q <= group_line_valid;
     rl_lane_line_q <= lane_line;
-    rl_row_q <= chosen_row;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rl_lane_dword_q[lane] <= input_addr_q[lane][6:2];
+    for (int slot = 0; slot < 4; slot++) begin
+      rl_line_n_q[slot] <= ~group_line[slot];
     end
   end
 
-  always_ff @(posedge operand_clk) begin
-    rl_operand_q <= input_operand_q;
-    rl_compare_q <= input_compare_q;
+  // Fields of the whole beat load with its first group and serve all its groups
+  always_ff @(posedge beat_clk) begin
+    rl_op_n_q <= ~tm_op;
+    rl_tag_n_q <= ~(entry_tag[0] | entry_tag[1]);
+    rl_mask_n_q <= ~(entry_mask[0] | entry_mask[1]);
+    rl_dword_n_q <= ~(entry_dword[0] | entry_dword[1]);
+    rl_operand_n_q <= ~(entry_operand[0] | entry_operand[1]);
+    rl_compare_n_q <= ~(entry_compare[0] | entry_compare[1]);
   end
 
   // RESIDENCY PER LINE
@@ -559,14 +609,15 @@ module iau_intake
   // group that waits keeps its bits.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      live_resident[slot] = bitmap_word[rl_line_q[slot][17:16]][rl_line_q[slot][15:9]];
+      rl_line[slot] = ~rl_line_n_q[slot];
+      live_resident[slot] = bitmap_word[rl_line[slot][17:16]][rl_line[slot][15:9]];
       resident[slot] = rl_held_q ? rl_resident_q[slot] : live_resident[slot];
     end
   end
 
   always_ff @(posedge control_clk) begin
     if (rl_valid_q && !cl_take && !rl_held_q) begin
-      rl_resident_q <= live_resident & rl_line_valid_q;
+      rl_resident_q <= live_resident;
     end
   end
 
@@ -574,34 +625,37 @@ module iau_intake
   assign fe_valid = rl_valid_q;
   assign fe_first = rl_first_q;
   assign fe_last = rl_last_q;
-  assign fe_op = rl_op_q;
-  assign fe_tag = rl_tag_q;
+  assign fe_op = ~rl_op_n_q;
+  assign fe_tag = ~rl_tag_n_q;
   assign fe_member = rl_member_q;
-  assign fe_line = rl_line_q;
+  assign fe_line = rl_line;
   assign fe_line_valid = rl_line_valid_q;
   assign fe_lane_line = rl_lane_line_q;
-  assign fe_lane_dword = rl_lane_dword_q;
-  assign fe_operand = rl_operand_q;
-  assign fe_compare = rl_compare_q;
+  assign fe_lane_dword = ~rl_dword_n_q;
+  assign fe_operand = ~rl_operand_n_q;
+  assign fe_compare = ~rl_compare_n_q;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      fe_status[2*lane +: 2] = rl_candidate_q[lane] ? {1'b0, ~resident[rl_lane_line_q[lane]]} : rl_static_q[lane];
+      if (rl_candidate_q[lane]) begin
+        fe_status[2*lane +: 2] = resident[rl_lane_line_q[lane]] ? ST_OK : ST_NONRESIDENT;
+      end else begin
+        fe_status[2*lane +: 2] = rl_mask_n_q[lane] ? ST_INACTIVE : ST_FAULT;
+      end
     end
   end
 
   // COUNTER FEED
   assign count_push = rl_valid_q & cl_take;
-  assign count_line_valid = rl_line_valid_q & ~resident;
-  assign count_row = rl_row_q;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      count_line_tile[slot] = rl_line_q[slot][25:9];
+      count_valid[slot] = rl_line_valid_q[slot] & ~resident[slot];
+      count_group[slot] = rl_line[slot][25:12];
       for (int lane = 0; lane < LANES; lane++) begin
         on_line[slot][lane] = rl_candidate_q[lane] & (rl_lane_line_q[lane] == slot[1:0]);
       end
-      count_line_lanes[slot] = count_ones(on_line[slot]);
+      count_amount[slot] = count_ones(on_line[slot]);
     end
   end
 

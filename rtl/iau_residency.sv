@@ -19,11 +19,11 @@ module iau_residency
   input  logic                  map_commit,
 
   // COUNTER FEED FROM RL
+  input  logic                  group_in_rl,
   input  logic                  count_push,
-  input  logic [3:0]            count_line_valid,
-  input  logic [3:0][16:0]      count_line_tile,
-  input  logic [3:0][4:0]       count_line_lanes,
-  input  logic [3:0][7:0]       count_row,
+  input  logic [3:0]            count_valid,
+  input  logic [3:0][13:0]      count_group,
+  input  logic [3:0][4:0]       count_amount,
   output logic                  count_room,
   output logic                  core_ready,
 
@@ -39,85 +39,98 @@ module iau_residency
 
   localparam logic [8:0] CNT_INDEX_ADDRESS = 9'h080;
   localparam logic [8:0] CNT_DATA_ADDRESS = 9'h081;
-  localparam logic [1:0] KIND_INCREMENT = 2'd0;
-  localparam logic [1:0] KIND_RING_READ = 2'd1;
-  localparam logic [1:0] KIND_RING_WRITE = 2'd2;
+  localparam int QUEUE_DEPTH = 3;
+
+  typedef enum logic [1:0] {
+    KIND_INCREMENT,
+    KIND_RING_READ,
+    KIND_RING_WRITE
+  } job_kind_t;
+
+  // One read-modify-write of a counter word: the bank, the row and up to four bytes
+  typedef struct packed {
+    logic [1:0]      bank;
+    logic [7:0]      row;
+    job_kind_t       kind;
+    logic [3:0]      pair_valid;
+    logic [3:0][3:0] pair_byte;
+    logic [3:0][4:0] pair_amount;
+  } job_t;
+
+  // Registers named *_n_q hold the complement of their value. The library's flip-flops
+  // have an inverted output only, so the macro pins and the modify logic then take that
+  // output without an inverter on every bit.
 
   // DECLARATIONS
-  logic                  residency_clk;
-  logic                  residency_enable;
-  logic                  engine_busy;
+  logic                           residency_clk;
+  logic                           residency_enable;
+  logic [QUEUE_DEPTH-1:0]         queue_clk;
+  logic [QUEUE_DEPTH-1:0]         queue_load;
+  logic                           engine_busy;
 
-  logic                  sweep_q;
-  logic [7:0]            sweep_row_q;
-  logic                  core_ready_q;
+  logic                           sweep_q;
+  logic [7:0]                     sweep_row_q;
+  logic                           core_ready_q;
 
-  logic [3:0]            bitmap_write_q;
-  logic [7:0]            bitmap_row_q;
-  logic [1:0]            bitmap_bank_q;
-  logic [127:0]          bitmap_wdata_q;
-  logic [3:0]            bitmap_ce;
-  logic [3:0][7:0]       bitmap_address;
+  logic [3:0]                     bitmap_write_q;
+  logic [7:0]                     bitmap_row_q;
+  logic [1:0]                     bitmap_bank_q;
+  logic [127:0]                   bitmap_wdata_n_q;
+  logic [3:0]                     bitmap_ce;
+  logic [3:0][7:0]                bitmap_address;
 
-  logic [13:0]           index_q;          // CNT_INDEX
-  logic                  reg_done_q;
-  logic [15:0]           reg_rdata_q;
-  logic                  ring_started_q;
-  logic                  index_access;
-  logic                  ring_want;
+  // Queue of counter updates, one entry per group with non-resident lines
+  logic [QUEUE_DEPTH-1:0][3:0]       queue_pending_q;
+  logic [QUEUE_DEPTH-1:0][3:0][13:0] queue_group;
+  logic [QUEUE_DEPTH-1:0][3:0][4:0]  queue_amount;
+  logic [1:0]                        head_q;
+  logic [1:0]                        tail_q;
+  logic [1:0]                        used_q;
 
-  // Per bank: a two-entry queue of up to four lines, the command registers on the macro pins
-  // and two read stages
-  logic [3:0][1:0]       queue_valid_q;
-  logic [3:0][1:0][7:0]  queue_row_q;
-  logic [3:0][1:0][3:0]  queue_lines_q;
-  logic [3:0][1:0][15:0] queue_bytes_q;
-  logic [3:0][1:0][19:0] queue_amounts_q;
-  logic [3:0]            push;
-  logic [3:0]            pop;
-  logic [3:0][3:0]       push_lines;
-  logic [15:0]           push_bytes;
-  logic [19:0]           push_amounts;
-  logic [3:0]            merge_first;
-  logic [3:0][4:0]       merged_amount;
+  logic [3:0]                     cmd_ce_q;
+  logic [3:0]                     cmd_we_q;
+  logic [3:0][7:0]                cmd_row_n_q;
+  logic [127:0]                   wdata_n_q;
+  logic                           read_valid_q;
+  job_t                           read_job_q;
+  logic                           modify_valid_q;
+  job_t                           modify_job_n_q;
+  job_t                           modify_job;
+  logic                           write_valid_q;   // the word of wdata_n_q is written this cycle
+  logic [1:0]                     write_bank_q;
+  logic [7:0]                     write_row_q;
 
-  logic [3:0]            counter_ce_q;
-  logic [3:0]            counter_we_q;
-  logic [3:0][7:0]       counter_row_q;
-  logic [3:0][127:0]     wdata_q;
-  logic [3:0][7:0]       write_row_q;      // row whose latest contents wdata_q holds
-  logic [3:0]            forward_valid_q;
-  logic [3:0]            write_pending_q;  // wdata_q still to be written
+  logic [13:0]                    index_q;         // CNT_INDEX
+  logic                           reg_done_q;
+  logic [15:0]                    reg_rdata_q;
+  logic                           ring_started_q;
+  logic                           index_access;
+  logic                           ring_want;
 
-  logic [3:0]            read_valid_q;
-  logic [3:0][1:0]       read_kind_q;
-  logic [3:0][7:0]       read_row_q;
-  logic [3:0][3:0]       read_lines_q;
-  logic [3:0][15:0]      read_bytes_q;
-  logic [3:0][19:0]      read_amounts_q;
+  logic                           push;
+  logic                           pop;
+  logic [3:0]                     head_pending;
+  logic [3:0][13:0]               head_group;
+  logic [3:0][4:0]                head_amount;
+  logic [1:0]                     head_bank;
+  logic [3:0]                     head_take;
+  job_t                           queue_job;
+  job_t                           ring_job;
+  job_t                           issue_job;
+  logic                           issue_ring;
+  logic                           issue_queue;
+  logic                           issue;
+  logic                           modify_writes;
 
-  logic [3:0]            modify_valid_q;
-  logic [3:0][1:0]       modify_kind_q;
-  logic [3:0][7:0]       modify_row_q;
-  logic [3:0][15:0][4:0] modify_counts_q;
-
-  logic [3:0][127:0]     counter_word;
-  logic [3:0][127:0]     base_word;
-  logic [3:0][127:0]     new_word;
-  logic [3:0][15:0][8:0] byte_sum;
-  logic [3:0]            modify_writes;
-  logic [3:0]            write_pending_next;
-  logic [3:0][7:0]       write_row_next;
-  logic [3:0]            force_write;
-  logic [3:0]            ring_here;
-  logic [3:0]            issue_ring;
-  logic [3:0]            issue_write;
-  logic [3:0][15:0][4:0] read_counts;
-  logic [3:0]            ring_result_valid;
-  logic [3:0][7:0]       ring_result;
+  logic [3:0][127:0]              counter_word;
+  logic [127:0]                   base_word;
+  logic [127:0]                   new_word;
+  logic [15:0][4:0]               byte_amount;
+  logic [15:0][8:0]               byte_sum;
+  logic [7:0]                     ring_byte;
 
   // CLOCK GATE
-  assign engine_busy = (|queue_valid_q) | (|counter_ce_q) | (|modify_valid_q) | (|write_pending_q);
+  assign engine_busy = (used_q != 2'd0) | read_valid_q | modify_valid_q | write_valid_q | (|cmd_ce_q);
   assign residency_enable = ~rst_n | sweep_q | front_active | map_commit | (|bitmap_write_q) | engine_busy | reg_request | reg_done_q;
 
   iau_clock_gate u_residency_gate (
@@ -158,11 +171,15 @@ module iau_residency
   always_ff @(posedge residency_clk) begin
     if (sweep_q) begin
       bitmap_row_q <= sweep_row_q;
-      bitmap_wdata_q <= '0;
-    end else if (map_load) begin
-      bitmap_row_q <= map_word_index[9:2];
-      bitmap_bank_q <= map_word_index[1:0];
-      bitmap_wdata_q <= map_word_data;
+      bitmap_wdata_n_q <= '1;
+    end else begin
+      if (map_load) begin
+        bitmap_row_q <= map_word_index[9:2];
+        bitmap_bank_q <= map_word_index[1:0];
+      end
+      if (map_commit) begin
+        bitmap_wdata_n_q <= ~map_word_data;
+      end
     end
   end
 
@@ -181,207 +198,209 @@ module iau_residency
       .ce    (bitmap_ce[bank]),
       .we    (bitmap_write_q[bank]),
       .addr  (bitmap_address[bank]),
-      .wdata (bitmap_wdata_q),
+      .wdata (~bitmap_wdata_n_q),
       .rdata (bitmap_word[bank])
     );
   end
 
-  // COUNTER QUEUES
-  // Lines of one counter are merged before the push, so the bytes of an entry are distinct
+  // COUNTER QUEUE
+  assign push = count_push & (|count_valid);
+
+  // Two free entries leave room for the group in RL and the group entering it
+  assign count_room = used_q < 2'(QUEUE_DEPTH - 1);
+
+  // The free entry at the tail takes the lines of the group in RL in every cycle, and a push
+  // only moves the tail on. This keeps cl_take, which the core decides late, off the clock
+  // gates.
   always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_load[entry] = group_in_rl & (tail_q == 2'(entry)) & (used_q != 2'(QUEUE_DEPTH));
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    iau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[entry]),
+      .test_enable (scan_en),
+      .gclk        (queue_clk[entry])
+    );
+
+    logic [3:0][13:0] group_q;
+    logic [3:0][4:0]  amount_q;
+
+    always_ff @(posedge queue_clk[entry]) begin
+      group_q <= count_group;
+      amount_q <= count_amount;
+    end
+
+    assign queue_group[entry] = group_q;
+    assign queue_amount[entry] = amount_q;
+  end
+
+  assign head_pending = queue_pending_q[head_q];
+  assign head_group = queue_group[head_q];
+  assign head_amount = queue_amount[head_q];
+
+  // The head entry gives one word at a time: every pending line in the bank of its first
+  // pending line, which all lie in one row. Lines of one tile group are merged into the
+  // first of them, so that each byte of the word has one amount.
+  always_comb begin
+    head_bank = 2'd0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (head_pending[slot]) begin
+        head_bank = head_group[slot][5:4];
+      end
+    end
+    queue_job.bank = head_bank;
+    queue_job.row = '0;
+    queue_job.kind = KIND_INCREMENT;
     for (int slot = 0; slot < 4; slot++) begin
-      merge_first[slot] = count_line_valid[slot];
-      merged_amount[slot] = count_line_lanes[slot];
+      head_take[slot] = head_pending[slot] & (head_group[slot][5:4] == head_bank);
+      if (head_take[slot]) begin
+        queue_job.row = queue_job.row | head_group[slot][13:6];
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_job.pair_valid[slot] = head_take[slot];
+      queue_job.pair_byte[slot] = head_group[slot][3:0];
+      queue_job.pair_amount[slot] = head_amount[slot];
       for (int other = 0; other < 4; other++) begin
-        if (other < slot) begin
-          merge_first[slot] = merge_first[slot] & ~(count_line_valid[other] & (count_line_tile[other][16:3] == count_line_tile[slot][16:3]));
-        end else if (other > slot && count_line_valid[other] && count_line_tile[other][16:3] == count_line_tile[slot][16:3]) begin
-          merged_amount[slot] = merged_amount[slot] + count_line_lanes[other];
+        if (head_take[other] && head_group[other][3:0] == head_group[slot][3:0]) begin
+          if (other < slot) begin
+            queue_job.pair_valid[slot] = 1'b0;
+          end else if (other > slot) begin
+            queue_job.pair_amount[slot] = queue_job.pair_amount[slot] + head_amount[other];
+          end
         end
       end
-      push_bytes[4*slot +: 4] = count_line_tile[slot][6:3];
-      push_amounts[5*slot +: 5] = merged_amount[slot];
-    end
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        push_lines[bank][slot] = merge_first[slot] & (count_line_tile[slot][8:7] == bank[1:0]);
-      end
-      push[bank] = count_push & (|push_lines[bank]);
-    end
-  end
-
-  // Two free entries in every bank leave room for the group in RL and the group entering it
-  assign count_room = ~|queue_valid_q;
-
-  always_ff @(posedge residency_clk) begin
-    if (!rst_n) begin
-      queue_valid_q <= '0;
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (pop[bank]) begin
-          queue_valid_q[bank][0] <= queue_valid_q[bank][1] | push[bank];
-          queue_valid_q[bank][1] <= queue_valid_q[bank][1] & push[bank];
-        end else if (push[bank]) begin
-          queue_valid_q[bank][0] <= 1'b1;
-          queue_valid_q[bank][1] <= queue_valid_q[bank][0];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge residency_clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (pop[bank] && queue_valid_q[bank][1]) begin
-        queue_row_q[bank][0] <= queue_row_q[bank][1];
-        queue_lines_q[bank][0] <= queue_lines_q[bank][1];
-        queue_bytes_q[bank][0] <= queue_bytes_q[bank][1];
-        queue_amounts_q[bank][0] <= queue_amounts_q[bank][1];
-      end else if (push[bank] && (pop[bank] || !queue_valid_q[bank][0])) begin
-        queue_row_q[bank][0] <= count_row[bank];
-        queue_lines_q[bank][0] <= push_lines[bank];
-        queue_bytes_q[bank][0] <= push_bytes;
-        queue_amounts_q[bank][0] <= push_amounts;
-      end
-      if (push[bank] && ((pop[bank] && queue_valid_q[bank][1]) || (!pop[bank] && queue_valid_q[bank][0]))) begin
-        queue_row_q[bank][1] <= count_row[bank];
-        queue_lines_q[bank][1] <= push_lines[bank];
-        queue_bytes_q[bank][1] <= push_bytes;
-        queue_amounts_q[bank][1] <= push_amounts;
-      end
-    end
-  end
-
-  // COUNTER ENGINE
-  // Reads and writes alternate on each macro, and a write is forced whenever a read in flight
-  // would reload wdata_q before it has been written.
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int slot = 0; slot < 16; slot++) begin
-        read_counts[bank][slot] = '0;
-        for (int line = 0; line < 4; line++) begin
-          read_counts[bank][slot] = read_counts[bank][slot] | ({5{read_lines_q[bank][line] & (read_bytes_q[bank][4*line +: 4] == slot[3:0])}} & read_amounts_q[bank][5*line +: 5]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      base_word[bank] = (forward_valid_q[bank] && write_row_q[bank] == modify_row_q[bank]) ? wdata_q[bank] : counter_word[bank];
-      for (int slot = 0; slot < 16; slot++) begin
-        byte_sum[bank][slot] = {1'b0, base_word[bank][8*slot +: 8]} + {4'd0, modify_counts_q[bank][slot]};
-        if (modify_kind_q[bank] == KIND_RING_WRITE) begin
-          new_word[bank][8*slot +: 8] = (index_q[3:0] == slot[3:0]) ? reg_wdata[7:0] : base_word[bank][8*slot +: 8];
-        end else begin
-          new_word[bank][8*slot +: 8] = byte_sum[bank][slot][8] ? 8'hFF : byte_sum[bank][slot][7:0];
-        end
-      end
-      modify_writes[bank] = modify_valid_q[bank] & (modify_kind_q[bank] != KIND_RING_READ);
-      write_pending_next[bank] = modify_writes[bank] | write_pending_q[bank];
-      write_row_next[bank] = modify_writes[bank] ? modify_row_q[bank] : write_row_q[bank];
-      force_write[bank] = write_pending_next[bank] & read_valid_q[bank];
-      ring_result_valid[bank] = modify_valid_q[bank] & (modify_kind_q[bank] != KIND_INCREMENT);
-      ring_result[bank] = (modify_valid_q[bank] && modify_kind_q[bank] == KIND_RING_READ) ? base_word[bank][8*index_q[3:0] +: 8] : 8'd0;
     end
   end
 
   // COMMAND CHOICE
+  // A read may not go to the bank that the modify stage writes in the next cycle. The ring
+  // goes first, so its wait is the two cycles of one blocked write at most.
+  assign modify_job = job_t'(~modify_job_n_q);
+  assign modify_writes = modify_valid_q & (modify_job.kind != KIND_RING_READ);
+
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      issue_ring[bank] = 1'b0;
-      pop[bank] = 1'b0;
-      issue_write[bank] = 1'b0;
-      if (!sweep_q) begin
-        if (force_write[bank]) begin
-          issue_write[bank] = 1'b1;
-        end else if (ring_here[bank]) begin
-          issue_ring[bank] = 1'b1;
-        end else if (queue_valid_q[bank][0]) begin
-          pop[bank] = 1'b1;
-        end else if (write_pending_next[bank]) begin
-          issue_write[bank] = 1'b1;
-        end
-      end
-    end
+    ring_job.bank = index_q[5:4];
+    ring_job.row = index_q[13:6];
+    ring_job.kind = reg_write ? KIND_RING_WRITE : KIND_RING_READ;
+    ring_job.pair_valid = 4'b0001;
+    ring_job.pair_byte = {4{index_q[3:0]}};
+    ring_job.pair_amount = '0;
   end
+
+  assign issue_ring = ~sweep_q & ring_want & ~(modify_writes & (modify_job.bank == ring_job.bank));
+  assign issue_queue = ~sweep_q & ~ring_want & (|head_pending) & ~(modify_writes & (modify_job.bank == head_bank));
+  assign issue = issue_ring | issue_queue;
+  assign issue_job = issue_ring ? ring_job : queue_job;
+  assign pop = issue_queue & (head_pending == head_take);
 
   always_ff @(posedge residency_clk) begin
     if (!rst_n) begin
-      counter_ce_q <= '0;
-      counter_we_q <= '0;
-      forward_valid_q <= '0;
-      write_pending_q <= '0;
-      read_valid_q <= '0;
-      modify_valid_q <= '0;
+      queue_pending_q <= '0;
+      head_q <= '0;
+      tail_q <= '0;
+      used_q <= '0;
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (push && tail_q == 2'(entry)) begin
+          queue_pending_q[entry] <= count_valid;
+        end else if (issue_queue && head_q == 2'(entry)) begin
+          queue_pending_q[entry] <= queue_pending_q[entry] & ~head_take;
+        end
+      end
+      if (push) begin
+        tail_q <= (tail_q == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : tail_q + 2'd1;
+      end
+      if (pop) begin
+        head_q <= (head_q == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : head_q + 2'd1;
+      end
+      used_q <= used_q + 2'(push) - 2'(pop);
+    end
+  end
+
+  // COUNTER ENGINE
+  // A job reads its word, modifies it in the cycle the word arrives and writes it in the
+  // next. The word read may miss the write that happens in the cycle it arrives, so that
+  // write is forwarded. The stage registers load in every cycle and are only read behind
+  // their valid bits.
+  always_ff @(posedge residency_clk) begin
+    if (!rst_n) begin
+      cmd_ce_q <= '0;
+      cmd_we_q <= '0;
+      read_valid_q <= 1'b0;
+      modify_valid_q <= 1'b0;
+      write_valid_q <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        counter_ce_q[bank] <= sweep_q | issue_write[bank] | issue_ring[bank] | pop[bank];
-        counter_we_q[bank] <= sweep_q | issue_write[bank];
-        forward_valid_q[bank] <= ~sweep_q & (forward_valid_q[bank] | modify_writes[bank]);
-        write_pending_q[bank] <= ~sweep_q & write_pending_next[bank] & ~issue_write[bank];
-        read_valid_q[bank] <= issue_ring[bank] | pop[bank];
-        modify_valid_q[bank] <= read_valid_q[bank];
+        cmd_ce_q[bank] <= sweep_q | (modify_writes & (modify_job.bank == bank[1:0])) | (issue & (issue_job.bank == bank[1:0]));
+        cmd_we_q[bank] <= sweep_q | (modify_writes & (modify_job.bank == bank[1:0]));
       end
+      read_valid_q <= issue;
+      modify_valid_q <= read_valid_q;
+      write_valid_q <= modify_writes;
     end
   end
 
   always_ff @(posedge residency_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (sweep_q) begin
-        counter_row_q[bank] <= sweep_row_q;
-      end else if (issue_write[bank]) begin
-        counter_row_q[bank] <= write_row_next[bank];
-      end else if (issue_ring[bank]) begin
-        counter_row_q[bank] <= index_q[13:6];
-      end else if (pop[bank]) begin
-        counter_row_q[bank] <= queue_row_q[bank][0];
-      end
-      if (sweep_q) begin
-        wdata_q[bank] <= '0;
-      end else if (modify_writes[bank]) begin
-        wdata_q[bank] <= new_word[bank];
-        write_row_q[bank] <= modify_row_q[bank];
-      end
-      if (issue_ring[bank]) begin
-        read_kind_q[bank] <= reg_write ? KIND_RING_WRITE : KIND_RING_READ;
-        read_row_q[bank] <= index_q[13:6];
-        read_lines_q[bank] <= '0;
-      end else if (pop[bank]) begin
-        read_kind_q[bank] <= KIND_INCREMENT;
-        read_row_q[bank] <= queue_row_q[bank][0];
-        read_lines_q[bank] <= queue_lines_q[bank][0];
-        read_bytes_q[bank] <= queue_bytes_q[bank][0];
-        read_amounts_q[bank] <= queue_amounts_q[bank][0];
-      end
-      if (read_valid_q[bank]) begin
-        modify_kind_q[bank] <= read_kind_q[bank];
-        modify_row_q[bank] <= read_row_q[bank];
-        modify_counts_q[bank] <= read_counts[bank];
+        cmd_row_n_q[bank] <= ~sweep_row_q;
+      end else if (modify_writes && modify_job.bank == bank[1:0]) begin
+        cmd_row_n_q[bank] <= ~modify_job.row;
+      end else begin
+        cmd_row_n_q[bank] <= ~issue_job.row;
       end
     end
+    read_job_q <= issue_job;
+    modify_job_n_q <= job_t'(~read_job_q);
+    wdata_n_q <= sweep_q ? '1 : ~new_word;
+    write_bank_q <= modify_job.bank;
+    write_row_q <= modify_job.row;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_counter
     iau_sram_256x128 u_counter (
       .clk   (residency_clk),
-      .ce    (counter_ce_q[bank]),
-      .we    (counter_we_q[bank]),
-      .addr  (counter_row_q[bank]),
-      .wdata (wdata_q[bank]),
+      .ce    (cmd_ce_q[bank]),
+      .we    (cmd_we_q[bank]),
+      .addr  (~cmd_row_n_q[bank]),
+      .wdata (~wdata_n_q),
       .rdata (counter_word[bank])
     );
   end
 
+  // MODIFY
+  always_comb begin
+    if (write_valid_q && write_bank_q == modify_job.bank && write_row_q == modify_job.row) begin
+      base_word = ~wdata_n_q;
+    end else begin
+      base_word = counter_word[modify_job.bank];
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      byte_amount[slot] = '0;
+      for (int pair = 0; pair < 4; pair++) begin
+        if (modify_job.pair_valid[pair] && modify_job.pair_byte[pair] == slot[3:0]) begin
+          byte_amount[slot] = byte_amount[slot] | modify_job.pair_amount[pair];
+        end
+      end
+      byte_sum[slot] = {1'b0, base_word[8*slot +: 8]} + {4'd0, byte_amount[slot]};
+      if (modify_job.kind == KIND_RING_WRITE && modify_job.pair_byte[0] == slot[3:0]) begin
+        new_word[8*slot +: 8] = reg_wdata[7:0];
+      end else begin
+        new_word[8*slot +: 8] = byte_sum[slot][8] ? 8'hFF : byte_sum[slot][7:0];
+      end
+    end
+    ring_byte = base_word[8*modify_job.pair_byte[0] +: 8];
+  end
+
   // REGISTER ACCESS
-  // CNT_DATA goes to the bank engine named by CNT_INDEX, ahead of queued increments
+  // CNT_DATA becomes a job of the engine ahead of queued increments
   assign index_access = reg_request & (reg_address == CNT_INDEX_ADDRESS) & ~reg_done_q;
   assign ring_want = reg_request & (reg_address == CNT_DATA_ADDRESS) & ~ring_started_q & ~reg_done_q;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      ring_here[bank] = ring_want & (index_q[5:4] == bank[1:0]);
-    end
-  end
 
   always_ff @(posedge residency_clk) begin
     if (!rst_n) begin
@@ -390,19 +409,19 @@ module iau_residency
       reg_rdata_q <= '0;
       ring_started_q <= 1'b0;
     end else begin
-      reg_done_q <= index_access | (|ring_result_valid);
+      reg_done_q <= index_access | (modify_valid_q & (modify_job.kind != KIND_INCREMENT));
       if (index_access) begin
         reg_rdata_q <= {2'b00, index_q};
         if (reg_write) begin
           index_q <= reg_wdata[13:0];
         end
-      end else if (|ring_result_valid) begin
-        reg_rdata_q <= {8'd0, ring_result[0] | ring_result[1] | ring_result[2] | ring_result[3]};
+      end else if (modify_valid_q && modify_job.kind != KIND_INCREMENT) begin
+        reg_rdata_q <= {8'd0, (modify_job.kind == KIND_RING_READ) ? ring_byte : 8'd0};
         index_q <= index_q + 14'd1;
       end
-      if (|ring_result_valid) begin
+      if (modify_valid_q && modify_job.kind != KIND_INCREMENT) begin
         ring_started_q <= 1'b0;
-      end else if (|issue_ring) begin
+      end else if (issue_ring) begin
         ring_started_q <= 1'b1;
       end
     end
