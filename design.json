@@ -44,7 +44,7 @@
   "model": "tb/iau_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/iau_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/iau_func.sdc"]},
   "goal": {"figure": "lane_throughput", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

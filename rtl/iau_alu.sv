@@ -1,4 +1,4 @@
-// Atomic function of one ALU lane: the new dword from the old one, the operand and the compare value.
+// Atomic function of one ALU lane.
 module iau_alu
   import iau_pkg::*;
 (

@@ -1,4 +1,4 @@
-// CL stage: lookup correction, slot allocation, park decision, beat assembly and the decided beat register.
+// CL stage, where each group and each beat is decided.
 module iau_collide
   import iau_pkg::*;
 #(
@@ -85,6 +85,7 @@ module iau_collide
   output logic [LANES-1:0][LANES-1:0]         decided_same,
   output logic [SLOT_BITS-1:0]                decided_first_slot,
   output logic [LANES-1:0]                    decided_first_select,
+  output logic                                decided_single,
   output logic [3:0]                          decided_line_valid,
   output logic [3:0][SLOT_BITS-1:0]           decided_line_slot,
 
@@ -138,7 +139,7 @@ module iau_collide
     .gclk        (data_clk)
   );
 
-  // RL: LANES, LINES AND PAIRS OF THE INCOMING GROUP
+  // RL: INCOMING GROUP
   logic [LANES-1:0]                    rl_ok;
   logic [3:0]                          rl_needed;
   logic [3:0][DWORDS-1:0]              rl_dword_mask;
@@ -172,7 +173,7 @@ module iau_collide
 
   assign rl_special = (fe_op == OP_FLUSH) | (fe_op == OP_MAP);
 
-  // CL: MISSING LINES AND ALLOCATION
+  // CL: ALLOCATION
   logic [3:0]  missing;
   logic [1:0]  allocate_index;
   logic [3:0]  allocate_onehot;
@@ -202,9 +203,9 @@ module iau_collide
   assign job_old_line = victim_line;
   assign job_writeback = victim_dirty;
 
-  // RL: LOOKUP CORRECTED BY THIS CYCLE'S ALLOCATION
-  // A line is loadable when it hits a VALID slot; the flag is not refreshed while the group
-  // waits in CL, so a fill that lands meanwhile only costs a later load.
+  // RL: LOOKUP CORRECTION
+  // A line is loadable when it hits a VALID slot. The flag is not refreshed while the group waits
+  // in CL, so a fill that lands meanwhile only costs a later load.
   logic [3:0]                  rl_hit;
   logic [3:0][SLOT_BITS-1:0]   rl_slot;
   logic [3:0][SLOTS-1:0]       rl_onehot;
@@ -236,7 +237,7 @@ module iau_collide
     end
   end
 
-  // CL: SLOTS AFTER ALLOCATION AND PARK DECISION
+  // CL: PARK DECISION
   logic [3:0][SLOT_BITS-1:0]   slot_after;
   logic [3:0][SLOTS-1:0]       onehot_after;
   logic [3:0]                  line_filling;
@@ -281,8 +282,8 @@ module iau_collide
     end
   end
 
-  // Every group of a beat that is not its last sets holds at once, because the beat may still
-  // park; a beat that goes direct takes its parked counts back, which clears those holds.
+  // Every group but the last sets its holds at once, because the beat may still park. A beat
+  // that goes direct takes its parked counts back, which clears those holds.
   assign hold_enable = normal_leave & (~cl_last | beat_park);
   assign use_increment = normal_leave ? group_slot_mask : '0;
   assign parked_increment = hold_enable ? group_slot_mask : '0;
@@ -297,7 +298,7 @@ module iau_collide
     end
   end
 
-  // CL: LINE READS, PINS AND VICTIM EXCLUSION
+  // CL: LINE READS AND PINS
   assign cl_read_slot = cl_slot[cl_first_line];
   assign cl_read_want = cl_valid & cl_loadable[cl_first_line];
 
@@ -316,7 +317,7 @@ module iau_collide
     end
   end
 
-  // CL: THE WHOLE BEAT AND ITS FIRST PASS
+  // CL: WHOLE BEAT AND FIRST PASS
   logic [LANES-1:0][SLOT_BITS-1:0]   beat_slot;
   logic [LANES-1:0][4:0]             beat_dword;
   logic [2*LANES-1:0]                beat_status;
@@ -352,7 +353,7 @@ module iau_collide
   assign beat_slot_mask = assembly_slot_mask | group_slot_mask;
 
   // The first pass is found by line index within this group and by slot among earlier groups,
-  // since no line is in two groups; this keeps the victim out of the path.
+  // since no line is in two groups. This keeps the victim out of the path.
   logic [LANES-1:0]     first_onehot;
   logic                 first_here;
   logic [1:0]           first_line_index;
@@ -394,14 +395,16 @@ module iau_collide
   generate
     if (ALU_LANES >= LANES) begin : g_first_all
       assign beat_first_select = beat_candidate;
-    end else begin : g_first_capped
+    end else begin : g_first_shared
+      // Lane k is served by ALU lane k % ALU_LANES, so a lane waits while a lower one of its ALU
+      // lane is taken.
       always_comb begin
-        int taken;
-        taken = 0;
         for (int k = 0; k < LANES; k++) begin
-          beat_first_select[k] = beat_candidate[k] & (taken < ALU_LANES);
-          if (beat_candidate[k]) begin
-            taken = taken + 1;
+          beat_first_select[k] = beat_candidate[k];
+          for (int m = k % ALU_LANES; m < k; m = m + ALU_LANES) begin
+            if (beat_candidate[m]) begin
+              beat_first_select[k] = 1'b0;
+            end
           end
         end
       end
@@ -491,7 +494,7 @@ module iau_collide
 
   // DECIDED BEAT DATA
   // Loaded whenever a last group sits in CL and the register is free, whether or not the group
-  // leaves, so the wide enable does not wait for the decision.
+  // leaves, so that the wide enable does not wait for the decision.
   logic decided_load;
 
   assign decided_load = cl_valid & cl_last & ~cl_special & decided_free;
@@ -509,6 +512,7 @@ module iau_collide
       decided_same <= beat_same;
       decided_first_slot <= beat_first_slot;
       decided_first_select <= beat_first_select;
+      decided_single <= ~|(beat_ok & ~beat_first_select);
       decided_line_valid <= cl_loadable;
       decided_line_slot <= cl_slot;
     end

@@ -1,4 +1,4 @@
-// Core of the image atomic unit: line tags, collision, op queue, issue, ALU lanes, line buffer, response and L2 side.
+// Core of the image atomic unit, from the CL stage to the response.
 module iau_core
   import iau_pkg::*;
 #(
@@ -106,6 +106,7 @@ module iau_core
   logic [LANES-1:0][LANES-1:0]         decided_same;
   logic [SLOT_BITS-1:0]                decided_first_slot;
   logic [LANES-1:0]                    decided_first_select;
+  logic                                decided_single;
   logic [3:0]                          decided_line_valid;
   logic [3:0][SLOT_BITS-1:0]           decided_line_slot;
   logic                                flush_busy;
@@ -115,6 +116,10 @@ module iau_core
 
   // OP QUEUE
   logic                                replay_done;
+  logic                                replay_start;
+  logic                                hold_release_valid;
+  logic [SLOT_BITS-1:0]                hold_release_slot;
+  logic [DWORDS-1:0]                   hold_release_mask;
   logic                                replay_valid;
   logic                                replay_ready;
   logic [7:0]                          replay_tag;
@@ -128,6 +133,7 @@ module iau_core
   logic [LANES-1:0][LANES-1:0]         replay_same;
   logic [SLOT_BITS-1:0]                replay_first_slot;
   logic [LANES-1:0]                    replay_first_select;
+  logic                                replay_single;
   logic                                queue_empty;
 
   // ISSUE AND PASS PIPELINE
@@ -198,13 +204,20 @@ module iau_core
   logic [7:0]                               flush_response_tag;
 
   // LINE TAGS
+  // A replayed beat leaves the parked count of a slot when its release walk reaches that slot,
+  // so that no later park on the slot can have its hold bits released.
   assign tag_read_slot = flush_busy ? flush_writeback_slot : victim_slot;
+
+  always_comb begin
+    replay_parked_decrement = '0;
+    replay_parked_decrement[hold_release_slot] = hold_release_valid;
+  end
 
   iau_linetags u_linetags (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
-    .table_active            (collide_busy | replay_valid),
+    .table_active            (collide_busy | replay_valid | hold_release_valid),
     .lookup_line             (fe_line),
     .lookup_line_valid       (fe_line_valid),
     .lookup_hit              (lookup_hit),
@@ -235,6 +248,9 @@ module iau_core
     .hold_set_valid          (hold_set_valid),
     .hold_set_onehot         (hold_set_onehot),
     .hold_set_mask           (hold_set_mask),
+    .hold_release_valid      (hold_release_valid),
+    .hold_release_slot       (hold_release_slot),
+    .hold_release_mask       (hold_release_mask),
     .mark_dirty              (result_pass_valid & ~result_empty),
     .mark_dirty_slot         (result_slot),
     .mark_clean              (flush_clean),
@@ -313,6 +329,7 @@ module iau_core
     .decided_same         (decided_same),
     .decided_first_slot   (decided_first_slot),
     .decided_first_select (decided_first_select),
+    .decided_single       (decided_single),
     .decided_line_valid   (decided_line_valid),
     .decided_line_slot    (decided_line_slot),
     .flush_busy           (flush_busy),
@@ -339,7 +356,9 @@ module iau_core
     .decided_same         (decided_same),
     .decided_first_slot   (decided_first_slot),
     .decided_first_select (decided_first_select),
+    .decided_single       (decided_single),
     .slot_valid           (slot_valid),
+    .replay_start         (replay_start),
     .replay_done          (replay_done),
     .replay_valid         (replay_valid),
     .replay_ready         (replay_ready),
@@ -354,6 +373,10 @@ module iau_core
     .replay_same          (replay_same),
     .replay_first_slot    (replay_first_slot),
     .replay_first_select  (replay_first_select),
+    .replay_single        (replay_single),
+    .hold_release_valid   (hold_release_valid),
+    .hold_release_slot    (hold_release_slot),
+    .hold_release_mask    (hold_release_mask),
     .empty                (queue_empty)
   );
 
@@ -375,6 +398,7 @@ module iau_core
     .direct_same             (decided_same),
     .direct_first_slot       (decided_first_slot),
     .direct_first_select     (decided_first_select),
+    .direct_single           (decided_single),
     .direct_line_valid       (decided_line_valid),
     .direct_line_slot        (decided_line_slot),
     .direct_done             (direct_done),
@@ -391,14 +415,17 @@ module iau_core
     .replay_same             (replay_same),
     .replay_first_slot       (replay_first_slot),
     .replay_first_select     (replay_first_select),
+    .replay_single           (replay_single),
+    .replay_start            (replay_start),
     .replay_done             (replay_done),
-    .replay_parked_decrement (replay_parked_decrement),
     .hold_intake             (hold_intake),
     .line_valid              (line_valid),
     .line_slot               (line_slot),
     .line_ready              (line_ready),
     .cl_load_valid           (cl_load_valid),
     .cl_load_slot            (cl_load_slot),
+    .cl_read_want            (cl_read_want),
+    .cl_read_slot            (cl_read_slot),
     .load_request            (load_request),
     .load_slot               (load_slot),
     .load_urgent             (load_urgent),

@@ -1,4 +1,4 @@
-// IS stage: direct or replay arbitration, pass formation, line loads, response credit and the pass pipeline.
+// IS stage and the pass pipeline behind it.
 module iau_issue
   import iau_pkg::*;
 #(
@@ -20,6 +20,7 @@ module iau_issue
   input  logic [LANES-1:0][LANES-1:0]         direct_same,
   input  logic [SLOT_BITS-1:0]                direct_first_slot,
   input  logic [LANES-1:0]                    direct_first_select,
+  input  logic                                direct_single,
   input  logic [3:0]                          direct_line_valid,
   input  logic [3:0][SLOT_BITS-1:0]           direct_line_slot,
   output logic                                direct_done,
@@ -38,8 +39,9 @@ module iau_issue
   input  logic [LANES-1:0][LANES-1:0]         replay_same,
   input  logic [SLOT_BITS-1:0]                replay_first_slot,
   input  logic [LANES-1:0]                    replay_first_select,
+  input  logic                                replay_single,
+  output logic                                replay_start,
   output logic                                replay_done,
-  output logic [SLOTS-1:0]                    replay_parked_decrement,
   output logic                                hold_intake,
 
   // WORKING LINES
@@ -48,6 +50,8 @@ module iau_issue
   input  logic [WORKING_LINES-1:0]            line_ready,
   input  logic [3:0]                          cl_load_valid,
   input  logic [3:0][SLOT_BITS-1:0]           cl_load_slot,
+  input  logic                                cl_read_want,
+  input  logic [SLOT_BITS-1:0]                cl_read_slot,
   output logic                                load_request,
   output logic [SLOT_BITS-1:0]                load_slot,
   output logic                                load_urgent,
@@ -88,12 +92,12 @@ module iau_issue
 );
 
   // BEAT IN PROGRESS
-  logic                    replay_start;
   logic                    active;
   logic                    active_replay;
   logic [LANES-1:0]        remaining;
   logic [LANES-1:0]        next_select;
   logic [SLOT_BITS-1:0]    next_slot;
+  logic                    next_last;
 
   // SOURCE
   logic                                source_replay;
@@ -180,8 +184,9 @@ module iau_issue
 
   assign line_ok = empty_now | (|line_match);
   assign issue = source_valid & line_ok & (active | credit_ok);
+  // Whether this pass is the beat's last comes from flags worked out when the pass was formed.
   assign remaining_after = remaining_now & ~select_now;
-  assign last_now = ~|remaining_after;
+  assign last_now = active ? next_last : (source_replay ? replay_single : direct_single);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -194,7 +199,6 @@ module iau_issue
   assign direct_done = issue & last_now & ~source_replay;
   assign replay_done = issue & last_now & source_replay;
   assign replay_start = issue & ~active & source_replay;
-  assign replay_parked_decrement = replay_start ? replay_slot_mask : '0;
   assign credit_take = issue & ~active;
 
   // NEXT PASS FORMATION
@@ -222,14 +226,14 @@ module iau_issue
   generate
     if (ALU_LANES >= LANES) begin : g_form_all
       assign formed_select = formed_candidate;
-    end else begin : g_form_capped
+    end else begin : g_form_shared
       always_comb begin
-        int taken;
-        taken = 0;
         for (int k = 0; k < LANES; k++) begin
-          formed_select[k] = formed_candidate[k] & (taken < ALU_LANES);
-          if (formed_candidate[k]) begin
-            taken = taken + 1;
+          formed_select[k] = formed_candidate[k];
+          for (int m = k % ALU_LANES; m < k; m = m + ALU_LANES) begin
+            if (formed_candidate[m]) begin
+              formed_select[k] = 1'b0;
+            end
           end
         end
       end
@@ -243,12 +247,14 @@ module iau_issue
       remaining <= '0;
       next_select <= '0;
       next_slot <= '0;
+      next_last <= 1'b0;
     end else if (issue) begin
       active <= ~last_now;
       active_replay <= source_replay;
       remaining <= remaining_after;
       next_select <= formed_select;
       next_slot <= formed_slot;
+      next_last <= ~|(remaining_after & ~formed_select);
     end
   end
 
@@ -266,29 +272,26 @@ module iau_issue
           lane_index[j] = 4'(j);
         end
       end
-    end else begin : g_lanes_packed
-      // A pass of more lanes than ALU lanes is never formed, so the rank of a selected lane
-      // names its ALU lane.
-      logic [LANES-1:0][4:0] rank;
-
+    end else begin : g_lanes_shared
+      // Lane k is served by ALU lane k % ALU_LANES, and a pass never takes two lanes of one ALU lane.
       always_comb begin
-        rank[0] = 5'd0;
-        for (int k = 1; k < LANES; k++) begin
-          rank[k] = rank[k-1] + {4'd0, select_now[k-1]};
-        end
         for (int j = 0; j < ALU_LANES; j++) begin
           lane_valid[j] = 1'b0;
-          lane_operand[j] = '0;
-          lane_compare[j] = '0;
-          lane_dword[j] = '0;
-          lane_index[j] = '0;
-          for (int k = 0; k < LANES; k++) begin
-            if (select_now[k] && rank[k] == 5'(j)) begin
-              lane_valid[j] = issue;
+          lane_operand[j] = source_operand[32*j +: 32];
+          lane_compare[j] = source_compare[32*j +: 32];
+          lane_dword[j] = source_dword[j];
+          lane_index[j] = 4'(j);
+          for (int k = j + ALU_LANES; k < LANES; k = k + ALU_LANES) begin
+            if (select_now[k]) begin
               lane_operand[j] = source_operand[32*k +: 32];
               lane_compare[j] = source_compare[32*k +: 32];
               lane_dword[j] = source_dword[k];
               lane_index[j] = 4'(k);
+            end
+          end
+          for (int k = j; k < LANES; k = k + ALU_LANES) begin
+            if (select_now[k]) begin
+              lane_valid[j] = issue;
             end
           end
         end
@@ -357,7 +360,7 @@ module iau_issue
     end
   end
 
-  // FORWARDING BETWEEN PASSES ON ONE SLOT
+  // FORWARDING
   assign forward_ex2_same = ex1_valid & ex2_valid & ~ex1_empty & ~ex2_empty & (ex1_slot == ex2_slot);
   assign forward_result_same = ex1_valid & result_valid & ~ex1_empty & ~result_empty & (ex1_slot == result_slot);
 
@@ -388,12 +391,12 @@ module iau_issue
       replay_missing[k] = replay_ready & (replay_status[2*k +: 2] == ST_OK) & ~held_in_line(replay_slot[k], line_valid, line_slot);
     end
     for (int i = 0; i < 4; i++) begin
-      cl_missing[i] = cl_load_valid[i] & ~held_in_line(cl_load_slot[i], line_valid, line_slot);
+      cl_missing[i] = cl_load_valid[i] & ~held_in_line(cl_load_slot[i], line_valid, line_slot) & ~(cl_read_want & (cl_load_slot[i] == cl_read_slot));
       line_missing[i] = direct_valid & direct_line_valid[i] & ~held_in_line(direct_line_slot[i], line_valid, line_slot);
     end
   end
 
-  // The lines of waiting beats are looked for one cycle ahead; the line buffer drops a request
+  // The lines of waiting beats are looked for one cycle ahead. The line buffer drops a request
   // whose slot has been loaded meanwhile.
   logic                 lane_load_valid;
   logic [SLOT_BITS-1:0] lane_load_slot;

@@ -1,4 +1,4 @@
-// L2 side: job queue, request register and credits, fill buffer and fill credits.
+// L2 request and fill channels.
 module iau_l2if
   import iau_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// One ALU lane: dword select and forwarding in EX1, forward select and the atomic in EX2.
+// One ALU lane through EX1 and EX2.
 module iau_lane
   import iau_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// Line memory, working lines with their loads and merge, the port arbiter and the flush engine.
+// Line memory, working lines, port arbiter and flush engine.
 module iau_linebuf
   import iau_pkg::*;
 #(
@@ -99,7 +99,7 @@ module iau_linebuf
 
   // WORKING LINE AVAILABILITY
   // A line is held hard while it loads, is dirty or being written back, or has a pass in flight
-  // or about to issue; it is held soft while a beat that is waiting to issue uses its slot.
+  // or about to issue. It is held soft while a beat that waits to issue uses its slot.
   logic [WORKING_LINES-1:0] pass_busy;
   logic [WORKING_LINES-1:0] held_hard;
   logic [WORKING_LINES-1:0] held_soft;
@@ -150,6 +150,7 @@ module iau_linebuf
 
   // PORT REGISTER
   logic                 port_valid;
+  logic                 port_write;
   logic [1:0]           port_kind;
   logic [SLOT_BITS-1:0] port_slot;
   logic [1:0]           port_line;
@@ -203,7 +204,7 @@ module iau_linebuf
   assign writeback_request = |writeback_candidate;
 
   // ARBITER
-  // Loads go first, then fills, write-backs and reads for the L2 slice by age; a class that has
+  // Loads go first, then fills, write-backs and reads for the L2 slice by age. A class that has
   // waited more than 4 cycles goes ahead of loads.
   logic [2:0] fill_wait;
   logic [2:0] writeback_wait;
@@ -289,6 +290,7 @@ module iau_linebuf
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
+      port_write <= 1'b0;
       port_kind <= KIND_LOAD;
       port_slot <= '0;
       port_line <= '0;
@@ -304,7 +306,7 @@ module iau_linebuf
       writeback_wait <= '0;
       l2_wait <= '0;
     end else begin
-      // class ages
+      // CLASS AGES
       if (!fill_request || grant_fill) begin
         fill_wait <= '0;
       end else if (fill_wait != 3'd7) begin
@@ -321,9 +323,10 @@ module iau_linebuf
         l2_wait <= l2_wait + 3'd1;
       end
 
-      // port register
+      // PORT REGISTER
       if (port_free) begin
         port_valid <= grant_load | grant_fill | grant_writeback | grant_l2;
+        port_write <= grant_fill | grant_writeback;
         port_wait <= '0;
         if (grant_load) begin
           port_kind <= KIND_LOAD;
@@ -346,7 +349,7 @@ module iau_linebuf
 
       l2_read_capture <= port_done & (port_kind == KIND_L2_READ);
 
-      // working lines
+      // WORKING LINES
       for (int w = 0; w < WORKING_LINES; w++) begin
         if (line_capture[w]) begin
           line_capture[w] <= 1'b0;
@@ -411,7 +414,7 @@ module iau_linebuf
   logic [SLOT_BITS-1:0] macro_address;
 
   assign macro_enable = cl_read | port_valid;
-  assign macro_write = ~cl_read & port_valid & ((port_kind == KIND_FILL) | (port_kind == KIND_WRITEBACK));
+  assign macro_write = ~cl_read & port_write;
   assign macro_address = cl_read ? cl_read_slot : port_slot;
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
@@ -428,7 +431,7 @@ module iau_linebuf
   assign fill_done = port_done & (port_kind == KIND_FILL);
   assign fill_done_slot = port_slot;
 
-  // MERGE OF RESULTS BY DWORD
+  // MERGE BY DWORD
   logic [DWORDS-1:0]       merge_hit;
   logic [DWORDS-1:0][31:0] merge_value;
 

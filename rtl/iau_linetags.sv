@@ -1,4 +1,4 @@
-// Line slot table: tags, states, use and parked counts, hold masks, the four lookups and victim choice.
+// Line slot table with its lookups, counts, hold masks and victim choice.
 module iau_linetags
   import iau_pkg::*;
 (
@@ -48,6 +48,9 @@ module iau_linetags
   input  logic [3:0]                          hold_set_valid,
   input  logic [3:0][SLOTS-1:0]               hold_set_onehot,
   input  logic [3:0][DWORDS-1:0]              hold_set_mask,
+  input  logic                                hold_release_valid,
+  input  logic [SLOT_BITS-1:0]                hold_release_slot,
+  input  logic [DWORDS-1:0]                   hold_release_mask,
 
   // DIRTY, FILLS AND FLUSH
   input  logic                                mark_dirty,
@@ -109,10 +112,11 @@ module iau_linetags
   end
 
   // HOLD AND TAG READS
-  // A mask counts only while its slot has parked beats, so bits left from an earlier park never
-  // stop a beat, whenever the lazy clear below gets its clock.
+  // A mask counts only while its slot has parked beats. Bits left from an earlier park then never
+  // stop a beat, however late the clear below gets its clock.
   logic [SLOTS-1:0] parked_any;
   logic [SLOTS-1:0] use_zero;
+  logic [SLOTS-1:0] use_pending;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -166,7 +170,7 @@ module iau_linetags
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      reusable[s] = slot_valid[s] & use_zero[s] & ~parked_any[s] & ~victim_exclude_group[s] & ~victim_exclude_line[s];
+      reusable[s] = slot_valid[s] & use_zero[s] & ~use_pending[s] & ~parked_any[s] & ~victim_exclude_group[s] & ~victim_exclude_line[s];
     end
     invalid_first = lowest(slot_invalid);
     invalid_second = lowest(slot_invalid & ~invalid_first);
@@ -237,8 +241,9 @@ module iau_linetags
   end
 
   // USE AND PARKED COUNTS
-  // The late increments and decrements only select among values worked out from the registers,
-  // and the zero flags are kept in flops for victim choice and hold reads.
+  // The late increments and decrements only select among values worked out from the registers.
+  // The zero flags are kept in flops for victim choice and hold reads. A use increment lands one
+  // cycle after its group leaves CL, and victim choice skips its slots meanwhile.
   logic [SLOTS-1:0] use_down;
 
   always_comb begin
@@ -252,13 +257,15 @@ module iau_linetags
       if (!rst_n) begin
         use_count[s] <= 8'd0;
         use_zero[s] <= 1'b1;
+        use_pending[s] <= 1'b0;
         parked_count[s] <= 8'd0;
         parked_any[s] <= 1'b0;
       end else begin
-        if (use_increment[s] && !use_down[s]) begin
+        use_pending[s] <= use_increment[s];
+        if (use_pending[s] && !use_down[s]) begin
           use_count[s] <= use_count[s] + 8'd1;
           use_zero[s] <= 1'b0;
-        end else if (!use_increment[s] && use_down[s]) begin
+        end else if (!use_pending[s] && use_down[s]) begin
           use_count[s] <= use_count[s] - 8'd1;
           use_zero[s] <= (use_count[s] == 8'd1);
         end
@@ -293,8 +300,12 @@ module iau_linetags
 
   // HOLD MASKS
   // Old bits are dropped while the parked count reads zero, which keeps the count's adder out of
-  // the path and also serves as the reset.
+  // the path and also serves as the reset. A replayed beat releases its own dwords unless two
+  // parked beats of the slot have held one dword, which the overlap flag records; such a slot
+  // keeps its mask until its parked count is zero.
   logic [SLOTS-1:0][DWORDS-1:0] hold_set;
+  logic [SLOTS-1:0]             hold_overlap;
+  logic [SLOTS-1:0]             release_here;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -304,6 +315,7 @@ module iau_linetags
           hold_set[s] = hold_set[s] | hold_set_mask[r];
         end
       end
+      release_here[s] = hold_release_valid & (hold_release_slot == SLOT_BITS'(s)) & ~hold_overlap[s];
     end
   end
 
@@ -311,8 +323,10 @@ module iau_linetags
     for (int s = 0; s < SLOTS; s++) begin
       if (!parked_any[s]) begin
         hold[s] <= hold_set[s];
+        hold_overlap[s] <= 1'b0;
       end else begin
-        hold[s] <= hold[s] | hold_set[s];
+        hold[s] <= (hold[s] & ~(release_here[s] ? hold_release_mask : '0)) | hold_set[s];
+        hold_overlap[s] <= hold_overlap[s] | (|(hold[s] & hold_set[s]));
       end
     end
   end

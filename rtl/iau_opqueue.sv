@@ -1,4 +1,4 @@
-// Op queue of parked beats: two SRAM banks of 64 beats, the bank order FIFO and the replay register.
+// Op queue of parked beats and the replay register.
 module iau_opqueue
   import iau_pkg::*;
 (
@@ -20,9 +20,11 @@ module iau_opqueue
   input  logic [LANES-1:0][LANES-1:0]         decided_same,
   input  logic [SLOT_BITS-1:0]                decided_first_slot,
   input  logic [LANES-1:0]                    decided_first_select,
+  input  logic                                decided_single,
 
   // REPLAY REGISTER
   input  logic [SLOTS-1:0]                    slot_valid,
+  input  logic                                replay_start,
   input  logic                                replay_done,
   output logic                                replay_valid,
   output logic                                replay_ready,
@@ -37,6 +39,12 @@ module iau_opqueue
   output logic [LANES-1:0][LANES-1:0]         replay_same,
   output logic [SLOT_BITS-1:0]                replay_first_slot,
   output logic [LANES-1:0]                    replay_first_select,
+  output logic                                replay_single,
+
+  // HOLD RELEASE
+  output logic                                hold_release_valid,
+  output logic [SLOT_BITS-1:0]                hold_release_slot,
+  output logic [DWORDS-1:0]                   hold_release_mask,
 
   output logic                                empty
 );
@@ -57,8 +65,9 @@ module iau_opqueue
   localparam int AT_SAME = AT_SLOT_MASK + SLOTS;
   localparam int AT_FIRST_SLOT = AT_SAME + PAIRS;
   localparam int AT_FIRST_SELECT = AT_FIRST_SLOT + SLOT_BITS;
+  localparam int AT_SINGLE = AT_FIRST_SELECT + LANES;
 
-  // PACK THE DECIDED BEAT
+  // ENTRY PACKING
   logic [ENTRY_BITS-1:0] write_entry;
 
   always_comb begin
@@ -81,6 +90,7 @@ module iau_opqueue
     end
     write_entry[AT_FIRST_SLOT +: SLOT_BITS] = decided_first_slot;
     write_entry[AT_FIRST_SELECT +: LANES] = decided_first_select;
+    write_entry[AT_SINGLE] = decided_single;
   end
 
   // BANK POINTERS AND ORDER FIFO
@@ -99,8 +109,10 @@ module iau_opqueue
   logic read_start;
   logic read_bank;
 
+  logic [LANES-1:0] release_pending;
+
   assign read_bank = order[order_head];
-  assign read_start = ~replay_valid & ~read_in_flight & ~read_capture & (order_count != 8'd0);
+  assign read_start = ~replay_valid & ~read_in_flight & ~read_capture & ~|release_pending & (order_count != 8'd0);
 
   // ENQUEUE BANK CHOICE
   logic enqueue_bank;
@@ -253,12 +265,60 @@ module iau_opqueue
       replay_same <= read_same;
       replay_first_slot <= read_entry[AT_FIRST_SLOT +: SLOT_BITS];
       replay_first_select <= read_entry[AT_FIRST_SELECT +: LANES];
+      replay_single <= read_entry[AT_SINGLE];
+    end
+  end
+
+  // HOLD RELEASE
+  // After a replay issues, its lines are walked one a cycle, each leaving its parked count and
+  // releasing its dwords. The next head is not read until the walk ends, so the replay register
+  // stays put.
+  logic [SLOT_BITS-1:0] walk_slot;
+  logic [LANES-1:0]     walk_lanes;
+  logic [DWORDS-1:0]    walk_mask;
+
+  always_comb begin
+    walk_slot = '0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (release_pending[k]) begin
+        walk_slot = replay_slot[k];
+      end
+    end
+    walk_mask = '0;
+    for (int k = 0; k < LANES; k++) begin
+      walk_lanes[k] = release_pending[k] & (replay_slot[k] == walk_slot);
+      if (walk_lanes[k]) begin
+        walk_mask[replay_dword[k]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pending <= '0;
+      hold_release_valid <= 1'b0;
+    end else begin
+      hold_release_valid <= |release_pending;
+      if (replay_start) begin
+        for (int k = 0; k < LANES; k++) begin
+          release_pending[k] <= (replay_status[2*k +: 2] == ST_OK);
+        end
+      end else begin
+        release_pending <= release_pending & ~walk_lanes;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|release_pending) begin
+      hold_release_slot <= walk_slot;
+      hold_release_mask <= walk_mask;
     end
   end
 
   // READINESS
-  // Registered, so a fill is seen one cycle after it lands; a slot of the head stays VALID once
-  // it is, because the head holds use counts on all of them.
+  // Registered, so a fill is seen one cycle after it lands. A slot of the head stays VALID once it
+  // is, because the head holds use counts on all of them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_ready <= 1'b0;
@@ -266,6 +326,6 @@ module iau_opqueue
       replay_ready <= replay_valid & ~replay_done & ~|(replay_slot_mask & ~slot_valid);
     end
   end
-  assign empty = (order_count == 8'd0) & ~read_in_flight & ~read_capture & ~replay_valid & ~write_pending;
+  assign empty = (order_count == 8'd0) & ~read_in_flight & ~read_capture & ~replay_valid & ~write_pending & ~|release_pending & ~hold_release_valid;
 
 endmodule

@@ -1,4 +1,4 @@
-// Response assembly over the passes of a beat, response credits and the rsp port registers.
+// Response assembly and the response channel.
 module iau_response
   import iau_pkg::*;
 #(
@@ -60,17 +60,11 @@ module iau_response
           lane_value[k] = result_old[k];
         end
       end
-    end else begin : g_routed
+    end else begin : g_shared
       always_comb begin
         for (int k = 0; k < LANES; k++) begin
-          lane_hit[k] = 1'b0;
-          lane_value[k] = '0;
-          for (int j = 0; j < ALU_LANES; j++) begin
-            if (result_valid[j] && result_index[j] == 4'(k)) begin
-              lane_hit[k] = 1'b1;
-              lane_value[k] = lane_value[k] | result_old[j];
-            end
-          end
+          lane_hit[k] = result_valid[k % ALU_LANES] & (result_index[k % ALU_LANES] == 4'(k));
+          lane_value[k] = result_old[k % ALU_LANES];
         end
       end
     end
