@@ -6,15 +6,16 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_BUILD := $(abspath build/flow)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-ALU_LANES ?= 16
+ALU_LANES ?= 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-.PHONY: all ci synth floorplan grid scan place report picture rules checks check-floorplan rule-report \
-  check-floorplan-fails rule-report-fails early equivalence signoff-design cts route clean FORCE
+.PHONY: all ci synth floorplan grid scan place cts groute route report picture rules checks check-floorplan \
+  rule-report rule-report-routed check-floorplan-fails rule-report-fails early equivalence signoff-design \
+  signoff-full clean FORCE
 all: place
 
 # INPUT STAMPS
@@ -63,24 +64,34 @@ $(eval $(call layout_rule,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/iau.v $(FLOW
 $(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/tracks.tcl))
 $(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
 $(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
+$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/place.odb,flow/clock_nets.tcl))
+$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,))
+$(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
 
 $(FLOW_DIR)/floorplan.odb: export FLOW_NETLIST = $(abspath $(SYNTH_DIR)/iau.v)
 
 # REPORTS
-$(FLOW_DIR)/reports/place/summary.txt: $(FLOW_DIR)/place.odb flow/report_timing.tcl
-	FLOW_STAGE=place $(call layout_stage,flow/report_timing.tcl,$(FLOW_DIR)/report_place.log) || { tail -20 $(FLOW_DIR)/report_place.log; exit 1; }
+$(FLOW_DIR)/reports/%/summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl
+	FLOW_STAGE=$* $(call layout_stage,flow/report_timing.tcl,$(FLOW_DIR)/report_$*.log) || { tail -20 $(FLOW_DIR)/report_$*.log; exit 1; }
 	cat $@
 
-$(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+# The picture is drawn large enough for single rows to show, then scaled down.
+$(FLOW_DIR)/reports/place_small.png: $(FLOW_DIR)/place.odb flow/picture.tcl flow/shrink_picture.py
 	FLOW_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_place.log 2>&1 < /dev/null
+	python3 -c 'import PIL' 2> /dev/null || python3 -m pip install --quiet pillow
+	python3 flow/shrink_picture.py $(FLOW_DIR)/reports/place.png $@ 700
 
 report: $(FLOW_DIR)/reports/place/summary.txt
-picture: $(FLOW_DIR)/reports/place.png
+report-%: $(FLOW_DIR)/reports/%/summary.txt ;
+picture: $(FLOW_DIR)/reports/place_small.png
 
 # CHECKS
 # Each check also runs once on a copy broken on purpose, and must fail there.
@@ -97,6 +108,9 @@ check-floorplan-fails: $(FLOW_DIR)/place.odb
 
 rule-report: $(FLOW_DIR)/place.odb
 	$(RULE_REPORT) $(FLOW_DIR)/place.def | tee $(FLOW_DIR)/rule_report.txt; exit $${PIPESTATUS[0]}
+
+rule-report-routed: $(FLOW_DIR)/route.odb
+	$(RULE_REPORT) --routed $(FLOW_DIR)/route.def | tee $(FLOW_DIR)/rule_report_routed.txt; exit $${PIPESTATUS[0]}
 
 rule-report-fails: $(FLOW_DIR)/place.odb
 	python3 tests/cases/break_rules.py $(FLOW_DIR)/place.def $(FLOW_DIR)/broken_rules.def $(FLOW_DIR)/rules/padding.tcl
@@ -117,8 +131,8 @@ signoff-design:
 	signoff run signoff/iau.toml --only lock,design,bench
 
 # LATER STAGES
-cts route:
-	@echo "$@: not implemented yet"; exit 1
+signoff-full:
+	@echo "$@: the flow stops at detailed routing, with no fill, GDS or extraction yet"; exit 1
 
 ci: signoff-design synth place report checks early equivalence
 

@@ -314,10 +314,13 @@ With ``ALU_LANES`` at 16 every pass can take all distinct dwords of its line.
 
 A beat is a hit beat when, at its decision, every OK lane's line is valid in
 the line buffer and no OK lane's dword waits behind a parked atomic. A hit
-beat answers at edge ``8 + (G - 1) + (P - 1)``, later only by the cycles in
-which it was held behind earlier beats: an earlier beat's groups or passes
-ahead of it, a replay of a parked beat, a FLUSH or MAP, a full L2 request
-queue, the line memory port, or a missing response credit. A stream of
+beat on at most four lines answers at edge ``8 + (G - 1) + (P - 1)``, later
+only by the cycles in which it was held behind earlier beats: an earlier
+beat's groups or passes ahead of it, a replay of a parked beat, a FLUSH or
+MAP, a full L2 request queue, the line memory port, or a missing response
+credit. The unit works on four lines at a time, so a hit beat on more than
+four lines also waits, for each further line, until a line it has finished
+with is written back and the next is read on the single line memory port. A stream of
 one-group, one-pass hit beats on at most four lines each therefore answers
 every beat at edge 8, and takes ``ALU_LANES`` atomics per cycle when
 ``ALU_LANES`` is 16.

@@ -1,6 +1,6 @@
 // Image atomic unit beside one L2 slice: front end, line-buffer core and register ring node.
 module iau #(
-  parameter int ALU_LANES = 16,
+  parameter int ALU_LANES = iau_pkg::ALU_LANES_DEFAULT,
   parameter int L2_REQ_CREDITS = 8,
   parameter int RSP_CREDITS = 16
 ) (

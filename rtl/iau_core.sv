@@ -2,7 +2,7 @@
 module iau_core
   import iau_pkg::*;
 #(
-  parameter int ALU_LANES = 16,
+  parameter int ALU_LANES = iau_pkg::ALU_LANES_DEFAULT,
   parameter int L2_REQ_CREDITS = 8,
   parameter int RSP_CREDITS = 16
 ) (

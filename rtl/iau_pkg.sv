@@ -2,7 +2,7 @@
 package iau_pkg;
 
   // SIZING
-  localparam int ALU_LANES_DEFAULT = 16;
+  localparam int ALU_LANES_DEFAULT = 8;
 
   // BEAT AND LINE GEOMETRY
   localparam int LANES = 16;
