@@ -138,9 +138,10 @@ covers it. Bench runs are named by their plusargs.
        a hit on a dword whose own waiter has gone waits for an unrelated
        fill.
      - medium
-     - Not fixed. A per-dword record of the last waiter costs about 14,000
-       flops. Listed open.
-     - Bench ``test=hold`` (listed as a miss)
+     - After a replay issues, its lines are walked one a cycle and its own
+       dwords are released. A dword that two parked beats of one slot hold
+       stays held until the later one replays.
+     - Bench ``test=hold``
    * - R2-5
      - The line read for a pass reaches a working line a cycle after EX1,
        and three working lines serve 6 of 7 cycles.
