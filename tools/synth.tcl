@@ -1,4 +1,3 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR ALU_LANES KEEP_HIERARCHY SDC RTL_FILES...
 lassign $argv out_dir alu_lanes keep_hierarchy sdc_file
 set rtl_files [lrange $argv 4 end]
 set lib_dir $env(PLATFORM_DIR)/lib/NLDM
@@ -20,9 +19,14 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 
 # CELLS
 # Every flop must have a scan twin with the same output, so the flops with Q
-# or with an asynchronous set or reset are left out. Scan flops and clock
-# gates come only from the scan swap and from the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+# or with an asynchronous set or reset are left out. Scan flops come only
+# from the scan swap, and clock gates only in the RTL's own cell.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# CLOCK GATES
+# Register enables become gates of the RTL's own gate cell, which saves a
+# multiplexer for every enabled register and the clock power behind it.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 # DESIGN
 set_thread_count 8
