@@ -231,6 +231,29 @@ leaves lanes idle in every second pass. The supported values are therefore 8
 and 16, chosen after the first synthesis to come nearest 85,000 cells as
 placed.
 
+Rules settled by the protocol models
+------------------------------------
+
+The two Murphi models in ``model/`` (see ``model/README.rst``) settled these
+points, which the RTL follows:
+
+- The victim rule cannot deadlock as long as the slots outnumber the working
+  lines plus the lines of one beat less one. With 64 slots, four working
+  lines and at most 16 lines a beat, 64 exceeds 19. With more working lines
+  than that allows, a beat that hits one line and misses another waits in CL
+  forever, since every slot is excluded.
+- A working line counts as busy from the cycle its pass leaves IS, not only
+  while the pass is in EX, so it is never reloaded at the edge its pass
+  issues.
+- A direct beat that finds the issue stage busy waits in CL and is decided
+  again in each cycle it waits.
+- A beat parks only if an op queue entry is free at that edge. An entry that
+  a replay frees at the same edge does not count.
+- A group may allocate its last missing line and park at the same edge.
+- A victim's write-back goes out ahead of its own fill request. Besides the
+  order on the channel, this keeps the slot's old data until it has been
+  read.
+
 Verification
 ------------
 

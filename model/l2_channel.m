@@ -16,14 +16,14 @@ const
   FAULT       : 0;
 
 type
-  slot_t     : scalarset(SLOTS);
-  line_t     : scalarset(LINES);
-  value_t    : 0..VALUES-1;
-  state_t    : enum { INVALID, QUEUED, REQUESTED, ARRIVED, VALID };  -- QUEUED to ARRIVED are FILLING
-  kind_t     : enum { WRITE_BACK, FILL_REQUEST };
-  job_index  : 0..JOB_DEPTH-1;
-  req_index  : 0..REQ_CREDITS-1;
-  buf_index  : 0..FILL_DEPTH-1;
+  slot_t        : scalarset(SLOTS);
+  line_t        : scalarset(LINES);
+  value_t       : 0..VALUES-1;
+  state_t       : enum { INVALID, QUEUED, REQUESTED, ARRIVED, VALID };  -- QUEUED to ARRIVED are FILLING
+  kind_t        : enum { WRITE_BACK, FILL_REQUEST };
+  job_index     : 0..JOB_DEPTH-1;
+  request_index : 0..REQ_CREDITS-1;
+  buffer_index  : 0..FILL_DEPTH-1;
 
   slot_r : record
     state : state_t;
@@ -33,12 +33,12 @@ type
   end;
 
   job_r : record
-    slot       : slot_t;
-    new_line   : line_t;
-    old_line   : line_t;
-    write_back : boolean;
-    wb_sent    : boolean;
-    fill_sent  : boolean;
+    slot            : slot_t;
+    new_line        : line_t;
+    old_line        : line_t;
+    write_back      : boolean;
+    write_back_sent : boolean;
+    fill_sent       : boolean;
   end;
 
   request_r : record
@@ -60,11 +60,11 @@ var
   job         : array[job_index] of job_r;
   jobs        : 0..JOB_DEPTH;
   req_credits : 0..REQ_CREDITS;
-  fill_buffer : array[buf_index] of entry_r;
+  fill_buffer : array[buffer_index] of entry_r;
 
   -- L2 SLICE
   mem          : array[line_t] of value_t;
-  l2_queue     : array[req_index] of request_r;
+  l2_queue     : array[request_index] of request_r;
   l2_count     : 0..REQ_CREDITS;
   pending_fill : array[slot_t] of entry_r;  -- served fill requests, sent in any order
   fill_credits : 0..FILL_DEPTH;
@@ -86,20 +86,20 @@ end;
 function newer_copy(x : line_t) : boolean;
 begin
   return (exists s : slot_t do slot[s].state = VALID & slot[s].dirty & slot[s].tag = x end)
-       | (exists i : job_index do i < jobs & job[i].write_back & !job[i].wb_sent & job[i].old_line = x end)
-       | (exists i : req_index do i < l2_count & l2_queue[i].kind = WRITE_BACK & l2_queue[i].line = x end);
+       | (exists i : job_index do i < jobs & job[i].write_back & !job[i].write_back_sent & job[i].old_line = x end)
+       | (exists i : request_index do i < l2_count & l2_queue[i].kind = WRITE_BACK & l2_queue[i].line = x end);
 end;
 
 function buffered() : 0..FILL_DEPTH;
-var n : 0..FILL_DEPTH;
+var count : 0..FILL_DEPTH;
 begin
-  n := 0;
-  for i : buf_index do
+  count := 0;
+  for i : buffer_index do
     if fill_buffer[i].valid then
-      n := n + 1;
+      count := count + 1;
     end;
   end;
-  return n;
+  return count;
 end;
 
 procedure clear_entry(var e : entry_r);
@@ -141,7 +141,7 @@ begin
     error "fill for a slot that is not waiting for one";
   end;
   free := false;
-  for i : buf_index do
+  for i : buffer_index do
     if !free & !fill_buffer[i].valid then
       fill_buffer[i].valid := true;
       fill_buffer[i].slot := s;
@@ -153,6 +153,7 @@ begin
     error "fill with no free buffer entry";
   end;
   slot[s].state := ARRIVED;
+  cover "the fill buffer holds two fills" buffered() = FILL_DEPTH;
   if FAULT = 2 then
     fill_returns := fill_returns + 1;
   end;
@@ -176,7 +177,7 @@ begin
   undefine job;
   jobs := 0;
   req_credits := REQ_CREDITS;
-  for i : buf_index do
+  for i : buffer_index do
     clear_entry(fill_buffer[i]);
   end;
   undefine l2_queue;
@@ -208,7 +209,7 @@ ruleset x : line_t; s : slot_t do
     job[jobs].slot := s;
     job[jobs].new_line := x;
     job[jobs].write_back := slot[s].state = VALID & slot[s].dirty;
-    job[jobs].wb_sent := false;
+    job[jobs].write_back_sent := false;
     job[jobs].fill_sent := false;
     if job[jobs].write_back then
       job[jobs].old_line := slot[s].tag;
@@ -244,13 +245,13 @@ ruleset s : slot_t do
 end;
 
 rule "unit sends the write-back of a victim"
-  jobs > 0 & job[0].write_back & !job[0].wb_sent & req_credits > 0
+  jobs > 0 & job[0].write_back & !job[0].write_back_sent & req_credits > 0
   & (FAULT != 3 | job[0].fill_sent)
 ==>
 begin
   req_credits := req_credits - 1;
   l2_receive(WRITE_BACK, job[0].slot, job[0].old_line, slot[job[0].slot].data);
-  job[0].wb_sent := true;
+  job[0].write_back_sent := true;
   if slot[job[0].slot].state != VALID then
     undefine slot[job[0].slot].data;
   end;
@@ -261,19 +262,20 @@ end;
 
 rule "unit sends a fill request"
   jobs > 0 & !job[0].fill_sent & req_credits > 0
-  & (!job[0].write_back | job[0].wb_sent | FAULT = 3)
+  & (!job[0].write_back | job[0].write_back_sent | FAULT = 3)
 ==>
 begin
   req_credits := req_credits - 1;
   l2_receive(FILL_REQUEST, job[0].slot, job[0].new_line, 0);
   slot[job[0].slot].state := REQUESTED;
+  cover "a fill request follows the write-back of its victim" job[0].write_back;
   job[0].fill_sent := true;
-  if !job[0].write_back | job[0].wb_sent then
+  if !job[0].write_back | job[0].write_back_sent then
     pop_job();
   end;
 end;
 
-ruleset i : buf_index do
+ruleset i : buffer_index do
   rule "unit moves a fill into its slot"
     fill_buffer[i].valid
   ==>
@@ -309,13 +311,18 @@ end;
 
 -- L2 SLICE RULES
 
-ruleset i : req_index do
+ruleset i : request_index do
   rule "L2 serves a request"
     i < l2_count & (i = 0 | FAULT = 1)
   ==>
   var r : request_r;
   begin
     r := l2_queue[i];
+    -- A one-entry queue cannot hold both requests.
+    cover "a write-back is served ahead of a queued fill request of its line"
+      REQ_CREDITS = 1
+      | (r.kind = WRITE_BACK
+         & exists j : request_index do j < l2_count & l2_queue[j].kind = FILL_REQUEST & l2_queue[j].line = r.line end);
     if r.kind = WRITE_BACK then
       mem[r.line] := r.data;
     else
@@ -326,7 +333,7 @@ ruleset i : req_index do
       pending_fill[r.slot].slot := r.slot;
       pending_fill[r.slot].data := mem[r.line];
     end;
-    for j : req_index do
+    for j : request_index do
       if j >= i & j + 1 < l2_count then
         l2_queue[j] := l2_queue[j + 1];
       end;
@@ -343,6 +350,7 @@ ruleset s : slot_t do
   ==>
   var d : value_t;
   begin
+    cover "a fill leaves while another slot's fill waits" exists t : slot_t do t != s & pending_fill[t].valid end;
     d := pending_fill[s].data;
     clear_entry(pending_fill[s]);
     fill_credits := fill_credits - 1;
@@ -361,6 +369,14 @@ begin
   fill_credits := fill_credits + 1;
 end;
 
+-- COVERAGE
+
+cover "a job waits for a request credit"
+  jobs > 0 & req_credits = 0;
+
+cover "a fill waits for a fill credit"
+  fill_credits = 0 & exists s : slot_t do pending_fill[s].valid end;
+
 -- OWNERSHIP
 
 invariant "a line is held by at most one slot"
@@ -377,7 +393,7 @@ invariant "a valid slot holds the latest write of its line"
 
 invariant "a victim keeps its data until its write-back is read"
   forall i : job_index do
-    (i < jobs & job[i].write_back & !job[i].wb_sent) -> slot[job[i].slot].data = truth[job[i].old_line]
+    (i < jobs & job[i].write_back & !job[i].write_back_sent) -> slot[job[i].slot].data = truth[job[i].old_line]
   end;
 
 invariant "the L2 copy is current where no newer copy exists"
@@ -388,7 +404,7 @@ invariant "the L2 copy is current where no newer copy exists"
 -- ORDER
 
 invariant "no write-back queued behind a fill request of its line"
-  forall i : req_index do forall j : req_index do
+  forall i : request_index do forall j : request_index do
     (i < j & j < l2_count & l2_queue[i].kind = FILL_REQUEST & l2_queue[j].kind = WRITE_BACK)
     -> l2_queue[i].line != l2_queue[j].line
   end end;
@@ -406,4 +422,4 @@ invariant "fill credits are conserved"
 liveness "the channel drains"
   jobs = 0 & l2_count = 0 & req_returns = 0 & fill_returns = 0
   & (forall s : slot_t do !pending_fill[s].valid end)
-  & (forall i : buf_index do !fill_buffer[i].valid end);
+  & (forall i : buffer_index do !fill_buffer[i].valid end);

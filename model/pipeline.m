@@ -23,21 +23,24 @@ const
   -- 7: a working line may be taken while a pass on its slot issues
   FAULT     : 0;
 
+  -- 0 skips the liveness proof, which takes most of the time of a large run.
+  PROGRESS  : 1;
+
 type
-  slot_t   : 0..SLOTS-1;
-  slot_opt : -1..SLOTS-1;
-  line_t   : scalarset(LINES);
-  dword_t  : scalarset(DWORDS);
-  lane_t   : 0..LANES-1;
-  lane_opt : -1..LANES-1;
-  wl_t     : 0..WORKING-1;
-  wl_opt   : -1..WORKING-1;
-  opq_t    : 0..OPQ_DEPTH-1;
-  job_t    : 0..JOB_DEPTH-1;
+  slot_t          : 0..SLOTS-1;
+  slot_or_none    : -1..SLOTS-1;
+  line_t          : scalarset(LINES);
+  dword_t         : scalarset(DWORDS);
+  lane_t          : 0..LANES-1;
+  lane_or_none    : -1..LANES-1;
+  working_t       : 0..WORKING-1;
+  working_or_none : -1..WORKING-1;
+  queue_t         : 0..OPQ_DEPTH-1;
+  job_t           : 0..JOB_DEPTH-1;
 
   -- A data copy holds the number of accepted atomics on its dword that it
   -- does not yet include, so the absolute counts never enter the state.
-  lag_t    : 0..LAG;
+  lag_t           : 0..LAG;
 
   line_state_t : enum { INVALID, FILLING, VALID };
   phase_t      : enum { READ_OLD, REQUESTED, ARRIVED };
@@ -119,10 +122,10 @@ type
     ex1        : pass_r;
     ex2        : pass_r;
     ex3        : pass_r;
-    queue      : array[opq_t] of beat_r;
+    queue      : array[queue_t] of beat_r;
     queued     : 0..OPQ_DEPTH;
     slot       : array[slot_t] of slot_r;
-    working    : array[wl_t] of working_r;
+    working    : array[working_t] of working_r;
     job        : array[job_t] of job_r;
     jobs       : 0..JOB_DEPTH;
     l2         : array[line_t] of array[dword_t] of lag_t;
@@ -130,7 +133,8 @@ type
     inflight   : 0..BEATS;
   end;
 
-  -- Decisions of the coming edge. They follow from the state alone.
+  -- Decisions of the coming edge, kept beside the state so that the rule
+  -- guards stay cheap. They follow from the state alone and add no states.
   plan_r : record
     issue       : boolean;
     pick        : array[lane_t] of boolean;
@@ -145,17 +149,17 @@ type
     rl_moves    : boolean;
     front_moves : boolean;
     load        : array[slot_t] of boolean;
-    takeable    : array[wl_t] of boolean;
+    takeable    : array[working_t] of boolean;
     write_fill  : boolean;
     read_victim : boolean;
-    write_back  : array[wl_t] of boolean;
+    write_back  : array[working_t] of boolean;
     read_flush  : array[slot_t] of boolean;
     flush_done  : boolean;
     port_busy   : boolean;
   end;
 
 var
-  st   : state_r;
+  core : state_r;
   plan : plan_r;
 
 -- CLEARING
@@ -214,11 +218,11 @@ end;
 
 -- TABLE QUERIES
 
-function holder(s : slot_t) : wl_opt;
+function holder(s : slot_t) : working_or_none;
 begin
-  for w : wl_t do
-    if st.working[w].valid then
-      if st.working[w].slot = s then
+  for w : working_t do
+    if core.working[w].valid then
+      if core.working[w].slot = s then
         return w;
       end;
     end;
@@ -228,31 +232,31 @@ end;
 
 function passes_on(s : slot_t) : boolean;
 begin
-  return (st.ex1.valid & st.ex1.slot = s)
-       | (st.ex2.valid & st.ex2.slot = s)
-       | (st.ex3.valid & st.ex3.slot = s);
+  return (core.ex1.valid & core.ex1.slot = s)
+       | (core.ex2.valid & core.ex2.slot = s)
+       | (core.ex3.valid & core.ex3.slot = s);
 end;
 
 function hit_by_cl(s : slot_t) : boolean;
 begin
   return exists i : lane_t do
-    st.cl.lookup[i].valid & st.cl.lookup[i].hit & st.cl.lookup[i].slot = s
+    core.cl.lookup[i].valid & core.cl.lookup[i].hit & core.cl.lookup[i].slot = s
   end;
 end;
 
-function victim(ignore_use : boolean; ignore_hits : boolean) : slot_opt;
+function victim(ignore_use : boolean; ignore_hits : boolean) : slot_or_none;
 begin
   if FAULT != 3 then
     for s : slot_t do
-      if st.slot[s].state = INVALID then
+      if core.slot[s].state = INVALID then
         return s;
       end;
     end;
   end;
   for s : slot_t do
-    if st.slot[s].state = VALID
-       & (st.slot[s].use = 0 | ignore_use | FAULT = 2)
-       & st.slot[s].parked = 0
+    if core.slot[s].state = VALID
+       & (core.slot[s].use = 0 | ignore_use | FAULT = 2)
+       & core.slot[s].parked = 0
        & holder(s) = -1
        & (ignore_hits | FAULT = 6 | !hit_by_cl(s)) then
       return s;
@@ -265,10 +269,10 @@ end;
 function cl_slot(k : lane_t; alloc : boolean; alloc_index : lane_t; alloc_slot : slot_t) : slot_t;
 begin
   for i : lane_t do
-    if st.cl.lookup[i].valid then
-      if st.cl.lookup[i].line = st.cl.lane[k].line then
-        if st.cl.lookup[i].hit then
-          return st.cl.lookup[i].slot;
+    if core.cl.lookup[i].valid then
+      if core.cl.lookup[i].line = core.cl.lane[k].line then
+        if core.cl.lookup[i].hit then
+          return core.cl.lookup[i].slot;
         end;
         assert alloc & alloc_index = i "CL lane without a slot";
         return alloc_slot;
@@ -280,180 +284,180 @@ end;
 
 function head_ready() : boolean;
 begin
-  return st.queued > 0
+  return core.queued > 0
        & forall k : lane_t do
-           st.queue[0].lane[k].valid -> st.slot[st.queue[0].lane[k].slot].state = VALID
+           core.queue[0].lane[k].valid -> core.slot[core.queue[0].lane[k].slot].state = VALID
          end;
 end;
 
 -- PLAN OF THE COMING EDGE
 
 function make_plan() : plan_r;
-var p       : plan_r;
-    first   : lane_opt;
-    line    : line_t;
-    count   : 0..LANES;
-    missing : 0..LANES;
-    found   : boolean;
-    v       : slot_opt;
-    s       : slot_t;
-    lowest  : slot_opt;
-    dirty_wl : boolean;
-    take    : boolean;
+var result        : plan_r;
+    first         : lane_or_none;
+    line          : line_t;
+    count         : 0..LANES;
+    missing       : 0..LANES;
+    found         : boolean;
+    v             : slot_or_none;
+    s             : slot_t;
+    lowest        : slot_or_none;
+    dirty_working : boolean;
+    take          : boolean;
 begin
   -- ISSUE STAGE
-  p.issue := false;
-  p.issue_free := !st.issue.valid;
+  result.issue := false;
+  result.issue_free := !core.issue.valid;
   for k : lane_t do
-    p.pick[k] := false;
+    result.pick[k] := false;
   end;
-  if st.issue.valid then
+  if core.issue.valid then
     first := -1;
     for k : lane_t do
-      if first = -1 & st.issue.lane[k].valid then
+      if first = -1 & core.issue.lane[k].valid then
         first := k;
       end;
     end;
-    line := st.issue.lane[first].line;
+    line := core.issue.lane[first].line;
     count := 0;
     for k : lane_t do
-      if st.issue.lane[k].valid then
-        if st.issue.lane[k].line = line & count < ALU_LANES
+      if core.issue.lane[k].valid then
+        if core.issue.lane[k].line = line & count < ALU_LANES
            & !(exists j : lane_t do
-                 j < k & st.issue.lane[j].valid
-                 & st.issue.lane[j].line = line
-                 & st.issue.lane[j].dword = st.issue.lane[k].dword
+                 j < k & core.issue.lane[j].valid
+                 & core.issue.lane[j].line = line
+                 & core.issue.lane[j].dword = core.issue.lane[k].dword
                end) then
-          p.pick[k] := true;
+          result.pick[k] := true;
           count := count + 1;
         end;
       end;
     end;
-    p.pass_slot := st.issue.lane[first].slot;
-    if holder(p.pass_slot) != -1 then
-      p.issue := true;
-      p.issue_free := !(exists k : lane_t do st.issue.lane[k].valid & !p.pick[k] end);
+    result.pass_slot := core.issue.lane[first].slot;
+    if holder(result.pass_slot) != -1 then
+      result.issue := true;
+      result.issue_free := !(exists k : lane_t do core.issue.lane[k].valid & !result.pick[k] end);
     end;
   end;
 
   -- CL STAGE
-  p.alloc := false;
-  p.alloc_index := 0;
-  p.alloc_slot := 0;
-  p.leave := false;
-  p.park := false;
-  if st.cl.valid then
+  result.alloc := false;
+  result.alloc_index := 0;
+  result.alloc_slot := 0;
+  result.leave := false;
+  result.park := false;
+  if core.cl.valid then
     missing := 0;
     found := false;
     for i : lane_t do
-      if st.cl.lookup[i].valid then
-        if !st.cl.lookup[i].hit then
+      if core.cl.lookup[i].valid then
+        if !core.cl.lookup[i].hit then
           missing := missing + 1;
           if !found then
             found := true;
-            p.alloc_index := i;
+            result.alloc_index := i;
           end;
         end;
       end;
     end;
     if found then
       v := victim(false, false);
-      if v != -1 & st.jobs < JOB_DEPTH then
-        p.alloc := true;
-        p.alloc_slot := v;
+      if v != -1 & core.jobs < JOB_DEPTH then
+        result.alloc := true;
+        result.alloc_slot := v;
       end;
     end;
-    if missing = 0 | (missing = 1 & p.alloc) then
-      if !st.cl.last then
-        p.leave := true;
+    if missing = 0 | (missing = 1 & result.alloc) then
+      if !core.cl.last then
+        result.leave := true;
       else
         for k : lane_t do
-          if st.assembly.lane[k].valid then
-            s := st.assembly.lane[k].slot;
-            if st.slot[s].state = FILLING
-               | (FAULT != 5 & st.slot[s].hold[st.assembly.lane[k].dword]) then
-              p.park := true;
+          if core.assembly.lane[k].valid then
+            s := core.assembly.lane[k].slot;
+            if core.slot[s].state = FILLING
+               | (FAULT != 5 & core.slot[s].hold[core.assembly.lane[k].dword]) then
+              result.park := true;
             end;
           end;
-          if st.cl.lane[k].valid then
-            s := cl_slot(k, p.alloc, p.alloc_index, p.alloc_slot);
-            if st.slot[s].state = FILLING | (p.alloc & s = p.alloc_slot)
-               | (FAULT != 5 & st.slot[s].hold[st.cl.lane[k].dword]) then
-              p.park := true;
+          if core.cl.lane[k].valid then
+            s := cl_slot(k, result.alloc, result.alloc_index, result.alloc_slot);
+            if core.slot[s].state = FILLING | (result.alloc & s = result.alloc_slot)
+               | (FAULT != 5 & core.slot[s].hold[core.cl.lane[k].dword]) then
+              result.park := true;
             end;
           end;
         end;
-        if p.park then
-          p.leave := st.queued < OPQ_DEPTH;
+        if result.park then
+          result.leave := core.queued < OPQ_DEPTH;
         else
-          p.leave := p.issue_free;
+          result.leave := result.issue_free;
         end;
       end;
     end;
   end;
 
   -- REPLAY, RL AND FRONT END
-  p.replay := p.issue_free & !(p.leave & st.cl.last & !p.park) & head_ready();
-  p.rl_moves := st.rl.valid & (!st.cl.valid | p.leave);
-  p.front_moves := st.front[0].valid & !st.flushing & (!st.rl.valid | p.rl_moves);
+  result.replay := result.issue_free & !(result.leave & core.cl.last & !result.park) & head_ready();
+  result.rl_moves := core.rl.valid & (!core.cl.valid | result.leave);
+  result.front_moves := core.front[0].valid & !core.flushing & (!core.rl.valid | result.rl_moves);
 
   -- LINE MEMORY PORT
   for s : slot_t do
-    p.load[s] := false;
-    p.read_flush[s] := false;
+    result.load[s] := false;
+    result.read_flush[s] := false;
   end;
   for k : lane_t do
-    if st.issue.valid & st.issue.lane[k].valid then
-      p.load[st.issue.lane[k].slot] := true;
+    if core.issue.valid & core.issue.lane[k].valid then
+      result.load[core.issue.lane[k].slot] := true;
     end;
     if head_ready() then
-      if st.queue[0].lane[k].valid then
-        p.load[st.queue[0].lane[k].slot] := true;
+      if core.queue[0].lane[k].valid then
+        result.load[core.queue[0].lane[k].slot] := true;
       end;
     end;
   end;
   -- The first line of a direct beat is read from the CL address.
-  if p.leave & st.cl.last & !p.park then
+  if result.leave & core.cl.last & !result.park then
     lowest := -1;
     for k : lane_t do
-      if lowest = -1 & st.assembly.lane[k].valid then
-        lowest := st.assembly.lane[k].slot;
+      if lowest = -1 & core.assembly.lane[k].valid then
+        lowest := core.assembly.lane[k].slot;
       end;
-      if lowest = -1 & st.cl.lane[k].valid then
-        lowest := cl_slot(k, p.alloc, p.alloc_index, p.alloc_slot);
+      if lowest = -1 & core.cl.lane[k].valid then
+        lowest := cl_slot(k, result.alloc, result.alloc_index, result.alloc_slot);
       end;
     end;
-    p.load[lowest] := true;
+    result.load[lowest] := true;
   end;
   take := false;
-  for w : wl_t do
-    p.takeable[w] := !st.working[w].valid
-                   | (!st.working[w].dirty & !passes_on(st.working[w].slot)
-                      & !(FAULT != 7 & p.issue & p.pass_slot = st.working[w].slot));
-    take := take | p.takeable[w];
+  for w : working_t do
+    result.takeable[w] := !core.working[w].valid
+                          | (!core.working[w].dirty & !passes_on(core.working[w].slot)
+                             & !(FAULT != 7 & result.issue & result.pass_slot = core.working[w].slot));
+    take := take | result.takeable[w];
   end;
   for s : slot_t do
-    p.load[s] := p.load[s] & take & holder(s) = -1 & st.slot[s].state = VALID;
+    result.load[s] := result.load[s] & take & holder(s) = -1 & core.slot[s].state = VALID;
   end;
 
-  p.write_fill := st.jobs > 0 & st.job[0].phase = ARRIVED;
-  p.read_victim := st.jobs > 0 & st.job[0].phase = READ_OLD;
-  dirty_wl := false;
-  for w : wl_t do
-    p.write_back[w] := st.working[w].valid & st.working[w].dirty & !passes_on(st.working[w].slot);
-    dirty_wl := dirty_wl | (st.working[w].valid & st.working[w].dirty);
+  result.write_fill := core.jobs > 0 & core.job[0].phase = ARRIVED;
+  result.read_victim := core.jobs > 0 & core.job[0].phase = READ_OLD;
+  dirty_working := false;
+  for w : working_t do
+    result.write_back[w] := core.working[w].valid & core.working[w].dirty & !passes_on(core.working[w].slot);
+    dirty_working := dirty_working | (core.working[w].valid & core.working[w].dirty);
   end;
-  p.flush_done := st.flushing & !dirty_wl;
+  result.flush_done := core.flushing & !dirty_working;
   for s : slot_t do
-    if st.flushing & !dirty_wl & st.slot[s].state = VALID & st.slot[s].dirty then
-      p.read_flush[s] := true;
-      p.flush_done := false;
+    if core.flushing & !dirty_working & core.slot[s].state = VALID & core.slot[s].dirty then
+      result.read_flush[s] := true;
+      result.flush_done := false;
     end;
   end;
-  p.port_busy := p.write_fill | p.read_victim
-               | (exists s : slot_t do p.load[s] | p.read_flush[s] end)
-               | (exists w : wl_t do p.write_back[w] end);
-  return p;
+  result.port_busy := result.write_fill | result.read_victim
+                      | (exists s : slot_t do result.load[s] | result.read_flush[s] end)
+                      | (exists w : working_t do result.write_back[w] end);
+  return result;
 end;
 
 -- ACCEPTANCE ORDER
@@ -479,57 +483,57 @@ begin
 end;
 
 -- An accepted atomic on (x, d) puts every copy of that dword one further behind.
-procedure accept(var n : state_r; x : line_t; d : dword_t);
+procedure accept(var next : state_r; x : line_t; d : dword_t);
 var old : boolean;
 begin
-  raise(n.l2[x][d]);
+  raise(next.l2[x][d]);
   for s : slot_t do
     old := false;
     for j : job_t do
-      if j < n.jobs then
-        if n.job[j].slot = s & n.job[j].phase = READ_OLD then
-          old := n.job[j].old_line = x;
+      if j < next.jobs then
+        if next.job[j].slot = s & next.job[j].phase = READ_OLD then
+          old := next.job[j].old_line = x;
         end;
       end;
     end;
-    if old | (n.slot[s].state = VALID & n.slot[s].tag = x) then
-      raise(n.slot[s].data[d]);
+    if old | (next.slot[s].state = VALID & next.slot[s].tag = x) then
+      raise(next.slot[s].data[d]);
     end;
   end;
-  for w : wl_t do
-    if n.working[w].valid then
-      if n.slot[n.working[w].slot].tag = x then
-        raise(n.working[w].data[d]);
+  for w : working_t do
+    if next.working[w].valid then
+      if next.slot[next.working[w].slot].tag = x then
+        raise(next.working[w].data[d]);
       end;
     end;
   end;
   for j : job_t do
-    if j < n.jobs then
-      if n.job[j].phase = ARRIVED & n.job[j].new_line = x then
-        raise(n.job[j].data[d]);
+    if j < next.jobs then
+      if next.job[j].phase = ARRIVED & next.job[j].new_line = x then
+        raise(next.job[j].data[d]);
       end;
     end;
   end;
   for k : lane_t do
     for g : lane_t do
-      raise_lane(n.front[g].lane[k], x, d);
+      raise_lane(next.front[g].lane[k], x, d);
     end;
-    raise_lane(n.rl.lane[k], x, d);
-    raise_lane(n.cl.lane[k], x, d);
-    raise_lane(n.assembly.lane[k], x, d);
-    raise_lane(n.issue.lane[k], x, d);
-    raise_lane(n.ex1.lane[k], x, d);
-    raise_lane(n.ex2.lane[k], x, d);
-    raise_lane(n.ex3.lane[k], x, d);
-    for q : opq_t do
-      raise_lane(n.queue[q].lane[k], x, d);
+    raise_lane(next.rl.lane[k], x, d);
+    raise_lane(next.cl.lane[k], x, d);
+    raise_lane(next.assembly.lane[k], x, d);
+    raise_lane(next.issue.lane[k], x, d);
+    raise_lane(next.ex1.lane[k], x, d);
+    raise_lane(next.ex2.lane[k], x, d);
+    raise_lane(next.ex3.lane[k], x, d);
+    for q : queue_t do
+      raise_lane(next.queue[q].lane[k], x, d);
     end;
   end;
 end;
 
 function can_accept() : boolean;
 begin
-  return !st.front[0].valid & st.inflight < BEATS;
+  return !core.front[0].valid & core.inflight < BEATS;
 end;
 
 -- CHECKS USED IN RULES
@@ -538,101 +542,99 @@ function slot_claimed(s : slot_t) : boolean;
 begin
   return passes_on(s) | hit_by_cl(s)
        | (exists k : lane_t do
-            (st.assembly.lane[k].valid & st.assembly.lane[k].slot = s)
-          | (st.issue.lane[k].valid & st.issue.lane[k].slot = s)
-          | (exists q : opq_t do st.queue[q].lane[k].valid & st.queue[q].lane[k].slot = s end)
+            (core.assembly.lane[k].valid & core.assembly.lane[k].slot = s)
+          | (core.issue.lane[k].valid & core.issue.lane[k].slot = s)
+          | (exists q : queue_t do core.queue[q].lane[k].valid & core.queue[q].lane[k].slot = s end)
           end);
 end;
 
 -- ONE CLOCK EDGE
 
-procedure step(op : port_t; ps : slot_t; pw : wl_t; fill : boolean);
-var n     : state_r;
-    p     : plan_r;
-    w     : wl_opt;
-    s     : slot_t;
-    v     : slot_t;
-    x     : line_t;
-    old   : lag_t;
-    beat  : beat_r;
-    claim : array[slot_t] of boolean;
-    last_alloc : alloc_r;
+procedure step(access : port_t; port_slot : slot_t; port_working : working_t; fill : boolean);
+var next           : state_r;
+    w              : working_or_none;
+    s              : slot_t;
+    v              : slot_t;
+    x              : line_t;
+    old            : lag_t;
+    beat           : beat_r;
+    claim          : array[slot_t] of boolean;
+    last_alloc     : alloc_r;
     on_valid_lines : boolean;
 begin
-  n := st;
-  p := plan;
+  next := core;
 
   -- EX3: MERGE INTO THE WORKING LINE
-  if st.ex3.valid then
-    s := st.ex3.slot;
+  if core.ex3.valid then
+    s := core.ex3.slot;
     w := holder(s);
     if w = -1 then
       error "merge without a working line";
     end;
     for k : lane_t do
-      if st.ex3.lane[k].valid then
-        n.working[w].data[st.ex3.lane[k].dword] := st.ex3.lane[k].value;
+      if core.ex3.lane[k].valid then
+        next.working[w].data[core.ex3.lane[k].dword] := core.ex3.lane[k].value;
       end;
     end;
-    n.working[w].dirty := true;
-    n.slot[s].dirty := true;
-    undefine n.slot[s].data;
-    undefine n.l2[st.slot[s].tag];
-    if st.ex3.last_on_slot then
-      if st.slot[s].use = 0 then
+    next.working[w].dirty := true;
+    next.slot[s].dirty := true;
+    undefine next.slot[s].data;
+    undefine next.l2[core.slot[s].tag];
+    if core.ex3.last_on_slot then
+      if core.slot[s].use = 0 then
         error "use count below zero";
       end;
-      n.slot[s].use := st.slot[s].use - 1;
+      next.slot[s].use := core.slot[s].use - 1;
     end;
-    if st.ex3.last then
-      n.inflight := n.inflight - 1;
+    if core.ex3.last then
+      next.inflight := next.inflight - 1;
     end;
   end;
 
   -- EX2: FORWARD AND ALU
-  clear_pass(n.ex3);
-  if st.ex2.valid then
-    n.ex3 := st.ex2;
+  clear_pass(next.ex3);
+  if core.ex2.valid then
+    next.ex3 := core.ex2;
     for k : lane_t do
-      if st.ex2.lane[k].valid then
-        old := st.ex2.lane[k].value;
-        if FAULT != 4 & st.ex3.valid & st.ex3.slot = st.ex2.slot then
+      if core.ex2.lane[k].valid then
+        old := core.ex2.lane[k].value;
+        if FAULT != 4 & core.ex3.valid & core.ex3.slot = core.ex2.slot then
           for j : lane_t do
-            if st.ex3.lane[j].valid then
-              if st.ex3.lane[j].dword = st.ex2.lane[k].dword then
-                old := st.ex3.lane[j].value;
+            if core.ex3.lane[j].valid then
+              if core.ex3.lane[j].dword = core.ex2.lane[k].dword then
+                old := core.ex3.lane[j].value;
                 cover "EX2 forwards the result of the pass ahead" true;
               end;
             end;
           end;
         end;
-        if old != st.ex2.lane[k].expect then
+        if old != core.ex2.lane[k].expect then
           error "an atomic returned a wrong old value";
         end;
-        n.ex3.lane[k].value := old - 1;
+        next.ex3.lane[k].value := old - 1;
       end;
     end;
   end;
 
   -- EX1: DWORD SELECT FROM THE WORKING LINE
-  clear_pass(n.ex2);
-  if st.ex1.valid then
-    n.ex2 := st.ex1;
-    w := holder(st.ex1.slot);
+  clear_pass(next.ex2);
+  if core.ex1.valid then
+    next.ex2 := core.ex1;
+    w := holder(core.ex1.slot);
     if w = -1 then
       error "pass reached EX1 without its working line";
     end;
     for k : lane_t do
-      if st.ex1.lane[k].valid then
-        if isundefined(st.working[w].data[st.ex1.lane[k].dword]) then
+      if core.ex1.lane[k].valid then
+        if isundefined(core.working[w].data[core.ex1.lane[k].dword]) then
           error "EX1 read an empty working line";
         end;
-        n.ex2.lane[k].value := st.working[w].data[st.ex1.lane[k].dword];
-        if st.ex3.valid & st.ex3.slot = st.ex1.slot then
+        next.ex2.lane[k].value := core.working[w].data[core.ex1.lane[k].dword];
+        if core.ex3.valid & core.ex3.slot = core.ex1.slot then
           for j : lane_t do
-            if st.ex3.lane[j].valid then
-              if st.ex3.lane[j].dword = st.ex1.lane[k].dword then
-                n.ex2.lane[k].value := st.ex3.lane[j].value;
+            if core.ex3.lane[j].valid then
+              if core.ex3.lane[j].dword = core.ex1.lane[k].dword then
+                next.ex2.lane[k].value := core.ex3.lane[j].value;
                 cover "EX1 reads the merge of the pass two ahead" true;
               end;
             end;
@@ -643,105 +645,105 @@ begin
   end;
 
   -- IS: PASS ISSUE
-  clear_pass(n.ex1);
-  if p.issue then
-    n.ex1.valid := true;
-    n.ex1.slot := p.pass_slot;
+  clear_pass(next.ex1);
+  if plan.issue then
+    next.ex1.valid := true;
+    next.ex1.slot := plan.pass_slot;
     for k : lane_t do
-      if p.pick[k] then
-        n.ex1.lane[k] := st.issue.lane[k];
-        clear_lane(n.issue.lane[k]);
+      if plan.pick[k] then
+        next.ex1.lane[k] := core.issue.lane[k];
+        clear_lane(next.issue.lane[k]);
       end;
     end;
-    n.ex1.last_on_slot := !(exists k : lane_t do
-                              n.issue.lane[k].valid & n.issue.lane[k].slot = p.pass_slot
+    next.ex1.last_on_slot := !(exists k : lane_t do
+                              next.issue.lane[k].valid & next.issue.lane[k].slot = plan.pass_slot
                             end);
-    n.ex1.last := !(exists k : lane_t do n.issue.lane[k].valid end);
-    if n.ex1.last then
-      clear_beat(n.issue);
+    next.ex1.last := !(exists k : lane_t do next.issue.lane[k].valid end);
+    if next.ex1.last then
+      clear_beat(next.issue);
     else
       cover "a beat issues a second pass" true;
     end;
-  elsif st.issue.valid then
+  elsif core.issue.valid then
     cover "the issue stage gives up a cycle for a working line" true;
   end;
 
   -- LINE MEMORY PORT
-  switch op
+  switch access
   case LOAD:
     for d : dword_t do
-      if isundefined(st.slot[ps].data[d]) then
+      if isundefined(core.slot[port_slot].data[d]) then
         error "working line loaded from a stale line memory";
       end;
     end;
-    n.working[pw].valid := true;
-    n.working[pw].slot := ps;
-    n.working[pw].dirty := false;
-    n.working[pw].data := st.slot[ps].data;
+    next.working[port_working].valid := true;
+    next.working[port_working].slot := port_slot;
+    next.working[port_working].dirty := false;
+    next.working[port_working].data := core.slot[port_slot].data;
   case WRITE_FILL:
-    s := st.job[0].slot;
-    n.slot[s].data := st.job[0].data;
-    n.slot[s].state := VALID;
+    s := core.job[0].slot;
+    next.slot[s].data := core.job[0].data;
+    next.slot[s].state := VALID;
     for j : job_t do
-      if j + 1 < st.jobs then
-        n.job[j] := st.job[j + 1];
+      if j + 1 < core.jobs then
+        next.job[j] := core.job[j + 1];
       end;
     end;
-    undefine n.job[st.jobs - 1];
-    n.jobs := st.jobs - 1;
+    undefine next.job[core.jobs - 1];
+    next.jobs := core.jobs - 1;
   case WRITE_BACK:
-    n.slot[st.working[pw].slot].data := st.working[pw].data;
-    n.working[pw].dirty := false;
+    next.slot[core.working[port_working].slot].data := core.working[port_working].data;
+    next.working[port_working].dirty := false;
   case READ_VICTIM:
-    s := st.job[0].slot;
-    n.l2[st.job[0].old_line] := st.slot[s].data;
-    undefine n.slot[s].data;
-    undefine n.job[0].old_line;
-    n.job[0].phase := REQUESTED;
+    s := core.job[0].slot;
+    next.l2[core.job[0].old_line] := core.slot[s].data;
+    undefine next.slot[s].data;
+    undefine next.job[0].old_line;
+    next.job[0].phase := REQUESTED;
     cover "a dirty victim is written back ahead of its fill" true;
   case READ_FLUSH:
-    n.l2[st.slot[ps].tag] := st.slot[ps].data;
-    n.slot[ps].dirty := false;
+    next.l2[core.slot[port_slot].tag] := core.slot[port_slot].data;
+    next.slot[port_slot].dirty := false;
     cover "a FLUSH writes back a dirty line" true;
   else
   end;
 
   -- L2 FILL
   if fill then
-    x := st.job[0].new_line;
+    x := core.job[0].new_line;
     for d : dword_t do
-      if isundefined(st.l2[x][d]) then
+      if isundefined(core.l2[x][d]) then
         error "fill read a stale L2 copy";
       end;
     end;
-    n.job[0].data := st.l2[x];
-    n.job[0].phase := ARRIVED;
+    next.job[0].data := core.l2[x];
+    next.job[0].phase := ARRIVED;
   end;
 
   -- REPLAY OF THE OP QUEUE HEAD
-  if p.replay then
-    n.issue := st.queue[0];
-    for q : opq_t do
-      if q + 1 < st.queued then
-        n.queue[q] := st.queue[q + 1];
+  if plan.replay then
+    next.issue := core.queue[0];
+    for q : queue_t do
+      if q + 1 < core.queued then
+        next.queue[q] := core.queue[q + 1];
       end;
     end;
-    clear_beat(n.queue[st.queued - 1]);
-    n.queued := st.queued - 1;
+    clear_beat(next.queue[core.queued - 1]);
+    next.queued := core.queued - 1;
     for t : slot_t do
       claim[t] := false;
     end;
     for k : lane_t do
-      if st.queue[0].lane[k].valid then
-        claim[st.queue[0].lane[k].slot] := true;
+      if core.queue[0].lane[k].valid then
+        claim[core.queue[0].lane[k].slot] := true;
       end;
     end;
     for t : slot_t do
       if claim[t] then
-        n.slot[t].parked := n.slot[t].parked - 1;
-        if n.slot[t].parked = 0 then
+        next.slot[t].parked := next.slot[t].parked - 1;
+        if next.slot[t].parked = 0 then
           for d : dword_t do
-            n.slot[t].hold[d] := false;
+            next.slot[t].hold[d] := false;
           end;
         end;
       end;
@@ -751,85 +753,85 @@ begin
 
   -- CL: ALLOCATION
   last_alloc.valid := false;
-  if st.cl.valid & !p.alloc then
-    if exists i : lane_t do st.cl.lookup[i].valid & !st.cl.lookup[i].hit end then
+  if core.cl.valid & !plan.alloc then
+    if exists i : lane_t do core.cl.lookup[i].valid & !core.cl.lookup[i].hit end then
       cover "a miss waits while the only spare slot is in use"
         victim(false, false) = -1 & victim(true, false) != -1;
     end;
   end;
-  if p.alloc then
-    v := p.alloc_slot;
-    x := st.cl.lookup[p.alloc_index].line;
-    if st.slot[v].state = FILLING | holder(v) != -1 | slot_claimed(v) then
+  if plan.alloc then
+    v := plan.alloc_slot;
+    x := core.cl.lookup[plan.alloc_index].line;
+    if core.slot[v].state = FILLING | holder(v) != -1 | slot_claimed(v) then
       error "a slot in use was chosen as a victim";
     end;
     cover "the first miss after reset or FLUSH takes an invalid slot"
-      forall t : slot_t do st.slot[t].state = INVALID end;
+      forall t : slot_t do core.slot[t].state = INVALID end;
     cover "a slot hit by the group is kept from being its victim"
       victim(false, true) != v;
-    n.job[n.jobs].slot := v;
-    n.job[n.jobs].new_line := x;
-    if st.slot[v].state = VALID & st.slot[v].dirty then
-      n.job[n.jobs].old_line := st.slot[v].tag;
-      n.job[n.jobs].phase := READ_OLD;
+    next.job[next.jobs].slot := v;
+    next.job[next.jobs].new_line := x;
+    if core.slot[v].state = VALID & core.slot[v].dirty then
+      next.job[next.jobs].old_line := core.slot[v].tag;
+      next.job[next.jobs].phase := READ_OLD;
     else
-      undefine n.job[n.jobs].old_line;
-      n.job[n.jobs].phase := REQUESTED;
-      undefine n.slot[v].data;
+      undefine next.job[next.jobs].old_line;
+      next.job[next.jobs].phase := REQUESTED;
+      undefine next.slot[v].data;
     end;
-    n.jobs := n.jobs + 1;
-    n.slot[v].state := FILLING;
-    n.slot[v].tag := x;
-    n.slot[v].dirty := false;
-    n.cl.lookup[p.alloc_index].hit := true;
-    n.cl.lookup[p.alloc_index].slot := v;
+    next.jobs := next.jobs + 1;
+    next.slot[v].state := FILLING;
+    next.slot[v].tag := x;
+    next.slot[v].dirty := false;
+    next.cl.lookup[plan.alloc_index].hit := true;
+    next.cl.lookup[plan.alloc_index].slot := v;
     last_alloc.valid := true;
     last_alloc.slot := v;
     last_alloc.line := x;
   end;
 
   -- CL: DECISION
-  -- Two beats cannot fill a two-entry op queue and have a third in CL.
-  cover "a full op queue holds a beat in CL"
-    BEATS <= OPQ_DEPTH | (st.cl.valid & st.cl.last & !p.leave & p.park);
-  if p.leave then
+  -- Two beats cannot fill a two-entry access queue and have a third in CL.
+  cover "a full access queue holds a beat in CL"
+    BEATS <= OPQ_DEPTH | (core.cl.valid & core.cl.last & !plan.leave & plan.park);
+  if plan.leave then
     clear_beat(beat);
     for t : slot_t do
       claim[t] := false;
     end;
     for k : lane_t do
-      if st.cl.lane[k].valid then
-        beat.lane[k] := st.cl.lane[k];
-        beat.lane[k].slot := cl_slot(k, p.alloc, p.alloc_index, p.alloc_slot);
+      if core.cl.lane[k].valid then
+        beat.lane[k] := core.cl.lane[k];
+        beat.lane[k].slot := cl_slot(k, plan.alloc, plan.alloc_index, plan.alloc_slot);
         claim[beat.lane[k].slot] := true;
       end;
     end;
     for t : slot_t do
       if claim[t] then
-        n.slot[t].use := n.slot[t].use + 1;
+        next.slot[t].use := next.slot[t].use + 1;
       end;
     end;
-    if !st.cl.last then
+    if !core.cl.last then
       for k : lane_t do
         if beat.lane[k].valid then
-          n.assembly.lane[k] := beat.lane[k];
+          next.assembly.lane[k] := beat.lane[k];
         end;
       end;
-      n.assembly.valid := true;
+      next.assembly.valid := true;
     else
-      if st.assembly.valid then
+      if core.assembly.valid then
         cover "a beat is decided over two groups" true;
       end;
       for k : lane_t do
-        if st.assembly.lane[k].valid then
-          beat.lane[k] := st.assembly.lane[k];
+        if core.assembly.lane[k].valid then
+          beat.lane[k] := core.assembly.lane[k];
         end;
       end;
       beat.valid := true;
-      clear_beat(n.assembly);
-      if p.park then
-        n.queue[n.queued] := beat;
-        n.queued := n.queued + 1;
+      clear_beat(next.assembly);
+      if plan.park then
+        next.queue[next.queued] := beat;
+        next.queued := next.queued + 1;
         for t : slot_t do
           claim[t] := false;
         end;
@@ -837,96 +839,96 @@ begin
         for k : lane_t do
           if beat.lane[k].valid then
             claim[beat.lane[k].slot] := true;
-            n.slot[beat.lane[k].slot].hold[beat.lane[k].dword] := true;
-            if st.slot[beat.lane[k].slot].state = FILLING
-               | (p.alloc & beat.lane[k].slot = p.alloc_slot) then
+            next.slot[beat.lane[k].slot].hold[beat.lane[k].dword] := true;
+            if core.slot[beat.lane[k].slot].state = FILLING
+               | (plan.alloc & beat.lane[k].slot = plan.alloc_slot) then
               on_valid_lines := false;
             end;
           end;
         end;
-        -- With a one-entry op queue the held dword always belongs to the beat ahead.
+        -- With a one-entry access queue the held dword always belongs to the beat ahead.
         cover "a beat on valid lines parks behind a held dword" OPQ_DEPTH = 1 | on_valid_lines;
         for t : slot_t do
           if claim[t] then
-            n.slot[t].parked := n.slot[t].parked + 1;
+            next.slot[t].parked := next.slot[t].parked + 1;
           end;
         end;
       else
         cover "a direct beat overtakes a parked beat on its line"
-          exists k : lane_t do exists q : opq_t do exists j : lane_t do
-            beat.lane[k].valid & st.queue[q].lane[j].valid
-            & st.queue[q].lane[j].slot = beat.lane[k].slot
+          exists k : lane_t do exists q : queue_t do exists j : lane_t do
+            beat.lane[k].valid & core.queue[q].lane[j].valid
+            & core.queue[q].lane[j].slot = beat.lane[k].slot
           end end end;
-        n.issue := beat;
+        next.issue := beat;
       end;
     end;
-    clear_group(n.cl);
+    clear_group(next.cl);
   end;
 
   -- RL: TAG LOOKUP, THEN INTO CL
-  if p.rl_moves then
-    n.cl := st.rl;
+  if plan.rl_moves then
+    next.cl := core.rl;
     for i : lane_t do
-      if st.rl.lookup[i].valid then
-        n.cl.lookup[i].hit := false;
-        undefine n.cl.lookup[i].slot;
+      if core.rl.lookup[i].valid then
+        next.cl.lookup[i].hit := false;
+        undefine next.cl.lookup[i].slot;
         for t : slot_t do
-          if st.slot[t].state != INVALID then
-            if st.slot[t].tag = st.rl.lookup[i].line then
-              n.cl.lookup[i].hit := true;
-              n.cl.lookup[i].slot := t;
+          if core.slot[t].state != INVALID then
+            if core.slot[t].tag = core.rl.lookup[i].line then
+              next.cl.lookup[i].hit := true;
+              next.cl.lookup[i].slot := t;
             end;
           end;
         end;
       end;
     end;
-    clear_group(n.rl);
+    clear_group(next.rl);
   end;
 
   -- FRONT END
-  if p.front_moves then
-    n.rl := st.front[0];
+  if plan.front_moves then
+    next.rl := core.front[0];
     for g : lane_t do
       if g + 1 < LANES then
-        n.front[g] := st.front[g + 1];
+        next.front[g] := core.front[g + 1];
       end;
     end;
-    clear_group(n.front[LANES - 1]);
+    clear_group(next.front[LANES - 1]);
   end;
 
   -- FLUSH: INVALIDATE AND ANSWER
-  if p.flush_done then
+  if plan.flush_done then
     for t : slot_t do
-      clear_slot(n.slot[t]);
+      clear_slot(next.slot[t]);
     end;
-    for u : wl_t do
-      clear_working(n.working[u]);
+    for u : working_t do
+      clear_working(next.working[u]);
     end;
-    n.flushing := false;
-    n.inflight := n.inflight - 1;
-    cover "a beat waits in the front end while a FLUSH completes" st.front[0].valid;
+    next.flushing := false;
+    next.inflight := next.inflight - 1;
+    cover "a beat waits in the front end while a FLUSH completes" core.front[0].valid;
   end;
 
   -- CL LOOKUP CORRECTION FOR THE NEXT CYCLE
-  if FAULT != 1 & last_alloc.valid & n.cl.valid then
+  if FAULT != 1 & last_alloc.valid & next.cl.valid then
     for i : lane_t do
-      if n.cl.lookup[i].valid then
-        if n.cl.lookup[i].line = last_alloc.line then
-          if !n.cl.lookup[i].hit then
+      if next.cl.lookup[i].valid then
+        if next.cl.lookup[i].line = last_alloc.line then
+          if !next.cl.lookup[i].hit then
             cover "a group hits the line allocated the cycle before" true;
           end;
-          n.cl.lookup[i].hit := true;
-          n.cl.lookup[i].slot := last_alloc.slot;
-        elsif n.cl.lookup[i].hit & n.cl.lookup[i].slot = last_alloc.slot then
+          next.cl.lookup[i].hit := true;
+          next.cl.lookup[i].slot := last_alloc.slot;
+        elsif next.cl.lookup[i].hit & next.cl.lookup[i].slot = last_alloc.slot then
           cover "a hit on the slot evicted the cycle before turns into a miss" true;
-          n.cl.lookup[i].hit := false;
-          undefine n.cl.lookup[i].slot;
+          next.cl.lookup[i].hit := false;
+          undefine next.cl.lookup[i].slot;
         end;
       end;
     end;
   end;
 
-  st := n;
+  core := next;
   plan := make_plan();
 end;
 
@@ -934,55 +936,55 @@ end;
 
 startstate
 begin
-  undefine st;
+  undefine core;
   for g : lane_t do
-    clear_group(st.front[g]);
+    clear_group(core.front[g]);
   end;
-  clear_group(st.rl);
-  clear_group(st.cl);
-  clear_beat(st.assembly);
-  clear_beat(st.issue);
-  clear_pass(st.ex1);
-  clear_pass(st.ex2);
-  clear_pass(st.ex3);
-  for q : opq_t do
-    clear_beat(st.queue[q]);
+  clear_group(core.rl);
+  clear_group(core.cl);
+  clear_beat(core.assembly);
+  clear_beat(core.issue);
+  clear_pass(core.ex1);
+  clear_pass(core.ex2);
+  clear_pass(core.ex3);
+  for q : queue_t do
+    clear_beat(core.queue[q]);
   end;
-  st.queued := 0;
+  core.queued := 0;
   for s : slot_t do
-    clear_slot(st.slot[s]);
+    clear_slot(core.slot[s]);
   end;
-  for w : wl_t do
-    clear_working(st.working[w]);
+  for w : working_t do
+    clear_working(core.working[w]);
   end;
-  st.jobs := 0;
+  core.jobs := 0;
   for x : line_t do
     for d : dword_t do
-      st.l2[x][d] := 0;
+      core.l2[x][d] := 0;
     end;
   end;
-  st.flushing := false;
-  st.inflight := 0;
+  core.flushing := false;
+  core.inflight := 0;
   plan := make_plan();
 end;
 
 -- CLOCK
 
-function port_ok(op : port_t; ps : slot_t; pw : wl_t) : boolean;
+function port_ok(access : port_t; port_slot : slot_t; port_working : working_t) : boolean;
 begin
-  switch op
+  switch access
   case PORT_IDLE:
-    return !plan.port_busy & ps = 0 & pw = 0;
+    return !plan.port_busy & port_slot = 0 & port_working = 0;
   case LOAD:
-    return plan.load[ps] & plan.takeable[pw];
+    return plan.load[port_slot] & plan.takeable[port_working];
   case WRITE_FILL:
-    return plan.write_fill & ps = 0 & pw = 0;
+    return plan.write_fill & port_slot = 0 & port_working = 0;
   case WRITE_BACK:
-    return plan.write_back[pw] & ps = 0;
+    return plan.write_back[port_working] & port_slot = 0;
   case READ_VICTIM:
-    return plan.read_victim & ps = 0 & pw = 0;
+    return plan.read_victim & port_slot = 0 & port_working = 0;
   case READ_FLUSH:
-    return plan.read_flush[ps] & pw = 0;
+    return plan.read_flush[port_slot] & port_working = 0;
   end;
   return false;
 end;
@@ -990,12 +992,12 @@ end;
 -- The port arbiter is free to serve any waiting request, which covers loads
 -- first with the 4-cycle bound on the others. The L2 returns a fill after any
 -- delay.
-ruleset op : port_t; ps : slot_t; pw : wl_t; fill : boolean do
+ruleset access : port_t; port_slot : slot_t; port_working : working_t; fill : boolean do
   rule "clock"
-    port_ok(op, ps, pw) & (!fill | (st.jobs > 0 & st.job[0].phase = REQUESTED))
+    port_ok(access, port_slot, port_working) & (!fill | (core.jobs > 0 & core.job[0].phase = REQUESTED))
   ==>
   begin
-    step(op, ps, pw, fill);
+    step(access, port_slot, port_working, fill);
   end;
 end;
 
@@ -1005,20 +1007,20 @@ ruleset x : line_t; d : dword_t do
   rule "a one-lane beat is accepted"
     can_accept()
   ==>
-  var n : state_r;
+  var next : state_r;
   begin
-    n := st;
-    n.front[0].valid := true;
-    n.front[0].last := true;
-    n.front[0].lane[0].valid := true;
-    n.front[0].lane[0].line := x;
-    n.front[0].lane[0].dword := d;
-    n.front[0].lookup[0].valid := true;
-    n.front[0].lookup[0].line := x;
-    accept(n, x, d);
-    n.front[0].lane[0].expect := 1;
-    n.inflight := n.inflight + 1;
-    st := n;
+    next := core;
+    next.front[0].valid := true;
+    next.front[0].last := true;
+    next.front[0].lane[0].valid := true;
+    next.front[0].lane[0].line := x;
+    next.front[0].lane[0].dword := d;
+    next.front[0].lookup[0].valid := true;
+    next.front[0].lookup[0].line := x;
+    accept(next, x, d);
+    next.front[0].lane[0].expect := 1;
+    next.inflight := next.inflight + 1;
+    core := next;
     plan := make_plan();
   end;
 end;
@@ -1028,56 +1030,56 @@ ruleset x0 : line_t; d0 : dword_t; x1 : line_t; d1 : dword_t; split : boolean do
   rule "a two-lane beat is accepted"
     can_accept() & (!split | x0 != x1)
   ==>
-  var n : state_r;
+  var next : state_r;
       g : lane_t;
   begin
-    n := st;
-    n.front[0].valid := true;
-    n.front[0].lane[0].valid := true;
-    n.front[0].lane[0].line := x0;
-    n.front[0].lane[0].dword := d0;
-    n.front[0].lookup[0].valid := true;
-    n.front[0].lookup[0].line := x0;
+    next := core;
+    next.front[0].valid := true;
+    next.front[0].lane[0].valid := true;
+    next.front[0].lane[0].line := x0;
+    next.front[0].lane[0].dword := d0;
+    next.front[0].lookup[0].valid := true;
+    next.front[0].lookup[0].line := x0;
     if split then
       g := 1;
-      n.front[0].last := false;
-      n.front[1].valid := true;
-      n.front[1].last := true;
-      n.front[1].lookup[0].valid := true;
-      n.front[1].lookup[0].line := x1;
+      next.front[0].last := false;
+      next.front[1].valid := true;
+      next.front[1].last := true;
+      next.front[1].lookup[0].valid := true;
+      next.front[1].lookup[0].line := x1;
     else
       g := 0;
-      n.front[0].last := true;
+      next.front[0].last := true;
       if x0 != x1 then
-        n.front[0].lookup[1].valid := true;
-        n.front[0].lookup[1].line := x1;
+        next.front[0].lookup[1].valid := true;
+        next.front[0].lookup[1].line := x1;
       end;
     end;
-    n.front[g].lane[1].valid := true;
-    n.front[g].lane[1].line := x1;
-    n.front[g].lane[1].dword := d1;
-    accept(n, x0, d0);
-    n.front[0].lane[0].expect := 1;
-    accept(n, x1, d1);
-    n.front[g].lane[1].expect := 1;
-    n.inflight := n.inflight + 1;
-    st := n;
+    next.front[g].lane[1].valid := true;
+    next.front[g].lane[1].line := x1;
+    next.front[g].lane[1].dword := d1;
+    accept(next, x0, d0);
+    next.front[0].lane[0].expect := 1;
+    accept(next, x1, d1);
+    next.front[g].lane[1].expect := 1;
+    next.inflight := next.inflight + 1;
+    core := next;
     plan := make_plan();
   end;
 end;
 
 -- The front end holds a FLUSH until the core is idle.
 rule "a FLUSH is accepted"
-  st.inflight = 0 & !st.flushing & !st.front[0].valid
+  core.inflight = 0 & !core.flushing & !core.front[0].valid
 ==>
 begin
   for s : slot_t do
-    assert st.slot[s].state != FILLING & st.slot[s].use = 0 & st.slot[s].parked = 0
+    assert core.slot[s].state != FILLING & core.slot[s].use = 0 & core.slot[s].parked = 0
       "FLUSH entered with a busy slot";
   end;
-  assert st.jobs = 0 & !st.cl.valid & !st.rl.valid "FLUSH entered with the core busy";
-  st.flushing := true;
-  st.inflight := 1;
+  assert core.jobs = 0 & !core.cl.valid & !core.rl.valid "FLUSH entered with the core busy";
+  core.flushing := true;
+  core.inflight := 1;
   plan := make_plan();
 end;
 
@@ -1085,129 +1087,129 @@ end;
 
 invariant "a line is held by at most one slot"
   forall s : slot_t do forall t : slot_t do
-    (s < t & st.slot[s].state != INVALID & st.slot[t].state != INVALID)
-    -> st.slot[s].tag != st.slot[t].tag
+    (s < t & core.slot[s].state != INVALID & core.slot[t].state != INVALID)
+    -> core.slot[s].tag != core.slot[t].tag
   end end;
 
 invariant "a slot is in at most one working line"
-  forall u : wl_t do forall w : wl_t do
-    (u < w & st.working[u].valid & st.working[w].valid) -> st.working[u].slot != st.working[w].slot
+  forall u : working_t do forall w : working_t do
+    (u < w & core.working[u].valid & core.working[w].valid) -> core.working[u].slot != core.working[w].slot
   end end;
 
 invariant "a working line holds a valid slot"
-  forall w : wl_t do
-    st.working[w].valid -> st.slot[st.working[w].slot].state = VALID
+  forall w : working_t do
+    core.working[w].valid -> core.slot[core.working[w].slot].state = VALID
   end;
 
 invariant "every decided lane names the slot of its line"
   forall k : lane_t do
-    (st.assembly.lane[k].valid
-      -> (st.slot[st.assembly.lane[k].slot].state != INVALID
-          & st.slot[st.assembly.lane[k].slot].tag = st.assembly.lane[k].line))
-    & (st.issue.lane[k].valid
-      -> (st.slot[st.issue.lane[k].slot].state = VALID
-          & st.slot[st.issue.lane[k].slot].tag = st.issue.lane[k].line))
-    & (forall q : opq_t do
-         st.queue[q].lane[k].valid
-         -> (st.slot[st.queue[q].lane[k].slot].state != INVALID
-             & st.slot[st.queue[q].lane[k].slot].tag = st.queue[q].lane[k].line)
+    (core.assembly.lane[k].valid
+      -> (core.slot[core.assembly.lane[k].slot].state != INVALID
+          & core.slot[core.assembly.lane[k].slot].tag = core.assembly.lane[k].line))
+    & (core.issue.lane[k].valid
+      -> (core.slot[core.issue.lane[k].slot].state = VALID
+          & core.slot[core.issue.lane[k].slot].tag = core.issue.lane[k].line))
+    & (forall q : queue_t do
+         core.queue[q].lane[k].valid
+         -> (core.slot[core.queue[q].lane[k].slot].state != INVALID
+             & core.slot[core.queue[q].lane[k].slot].tag = core.queue[q].lane[k].line)
        end)
   end;
 
 invariant "a pass in EX works on the slot of its line"
-  (st.ex1.valid -> (st.slot[st.ex1.slot].state = VALID
-                    & forall k : lane_t do st.ex1.lane[k].valid -> st.slot[st.ex1.slot].tag = st.ex1.lane[k].line end))
-  & (st.ex2.valid -> (st.slot[st.ex2.slot].state = VALID
-                    & forall k : lane_t do st.ex2.lane[k].valid -> st.slot[st.ex2.slot].tag = st.ex2.lane[k].line end))
-  & (st.ex3.valid -> (st.slot[st.ex3.slot].state = VALID
-                    & forall k : lane_t do st.ex3.lane[k].valid -> st.slot[st.ex3.slot].tag = st.ex3.lane[k].line end));
+  (core.ex1.valid -> (core.slot[core.ex1.slot].state = VALID
+                    & forall k : lane_t do core.ex1.lane[k].valid -> core.slot[core.ex1.slot].tag = core.ex1.lane[k].line end))
+  & (core.ex2.valid -> (core.slot[core.ex2.slot].state = VALID
+                    & forall k : lane_t do core.ex2.lane[k].valid -> core.slot[core.ex2.slot].tag = core.ex2.lane[k].line end))
+  & (core.ex3.valid -> (core.slot[core.ex3.slot].state = VALID
+                    & forall k : lane_t do core.ex3.lane[k].valid -> core.slot[core.ex3.slot].tag = core.ex3.lane[k].line end));
 
 -- TABLE BOOKKEEPING
 
 function claims(s : slot_t) : 0..BEATS + 3;
-var n : 0..BEATS + 3;
+var count : 0..BEATS + 3;
 begin
-  n := 0;
-  if exists k : lane_t do st.assembly.lane[k].valid & st.assembly.lane[k].slot = s end then
-    n := n + 1;
+  count := 0;
+  if exists k : lane_t do core.assembly.lane[k].valid & core.assembly.lane[k].slot = s end then
+    count := count + 1;
   end;
-  if exists k : lane_t do st.issue.lane[k].valid & st.issue.lane[k].slot = s end then
-    n := n + 1;
+  if exists k : lane_t do core.issue.lane[k].valid & core.issue.lane[k].slot = s end then
+    count := count + 1;
   end;
-  for q : opq_t do
-    if exists k : lane_t do st.queue[q].lane[k].valid & st.queue[q].lane[k].slot = s end then
-      n := n + 1;
+  for q : queue_t do
+    if exists k : lane_t do core.queue[q].lane[k].valid & core.queue[q].lane[k].slot = s end then
+      count := count + 1;
     end;
   end;
-  if st.ex1.valid & st.ex1.slot = s & st.ex1.last_on_slot then n := n + 1; end;
-  if st.ex2.valid & st.ex2.slot = s & st.ex2.last_on_slot then n := n + 1; end;
-  if st.ex3.valid & st.ex3.slot = s & st.ex3.last_on_slot then n := n + 1; end;
-  return n;
+  if core.ex1.valid & core.ex1.slot = s & core.ex1.last_on_slot then count := count + 1; end;
+  if core.ex2.valid & core.ex2.slot = s & core.ex2.last_on_slot then count := count + 1; end;
+  if core.ex3.valid & core.ex3.slot = s & core.ex3.last_on_slot then count := count + 1; end;
+  return count;
 end;
 
 invariant "use counts match the beats that hold each slot"
-  forall s : slot_t do st.slot[s].use = claims(s) end;
+  forall s : slot_t do core.slot[s].use = claims(s) end;
 
 function parked_claims(s : slot_t) : 0..OPQ_DEPTH;
-var n : 0..OPQ_DEPTH;
+var count : 0..OPQ_DEPTH;
 begin
-  n := 0;
-  for q : opq_t do
-    if exists k : lane_t do st.queue[q].lane[k].valid & st.queue[q].lane[k].slot = s end then
-      n := n + 1;
+  count := 0;
+  for q : queue_t do
+    if exists k : lane_t do core.queue[q].lane[k].valid & core.queue[q].lane[k].slot = s end then
+      count := count + 1;
     end;
   end;
-  return n;
+  return count;
 end;
 
-invariant "parked counts match the op queue"
-  forall s : slot_t do st.slot[s].parked = parked_claims(s) end;
+invariant "parked counts match the access queue"
+  forall s : slot_t do core.slot[s].parked = parked_claims(s) end;
 
 invariant "every parked lane holds its dword"
-  forall q : opq_t do forall k : lane_t do
-    st.queue[q].lane[k].valid -> st.slot[st.queue[q].lane[k].slot].hold[st.queue[q].lane[k].dword]
+  forall q : queue_t do forall k : lane_t do
+    core.queue[q].lane[k].valid -> core.slot[core.queue[q].lane[k].slot].hold[core.queue[q].lane[k].dword]
   end end;
 
 invariant "a slot is filling exactly while it has an L2 job"
   forall s : slot_t do
-    (st.slot[s].state = FILLING)
-    = (exists j : job_t do j < st.jobs & st.job[j].slot = s end)
+    (core.slot[s].state = FILLING)
+    = (exists j : job_t do j < core.jobs & core.job[j].slot = s end)
   end;
 
 -- DATA
 
 function idle_lines_current() : boolean;
-var w : wl_opt;
+var w : working_or_none;
     held : boolean;
 begin
   for x : line_t do
     held := false;
     for s : slot_t do
-      if st.slot[s].state = VALID & st.slot[s].tag = x then
+      if core.slot[s].state = VALID & core.slot[s].tag = x then
         held := true;
         w := holder(s);
         for d : dword_t do
           if w != -1 then
-            if isundefined(st.working[w].data[d]) then return false; end;
-            if st.working[w].data[d] != 0 then return false; end;
+            if isundefined(core.working[w].data[d]) then return false; end;
+            if core.working[w].data[d] != 0 then return false; end;
           else
-            if isundefined(st.slot[s].data[d]) then return false; end;
-            if st.slot[s].data[d] != 0 then return false; end;
+            if isundefined(core.slot[s].data[d]) then return false; end;
+            if core.slot[s].data[d] != 0 then return false; end;
           end;
         end;
       end;
     end;
     for d : dword_t do
-      if !held & isundefined(st.l2[x][d]) then return false; end;
-      if !isundefined(st.l2[x][d]) then
-        if st.l2[x][d] != 0 then return false; end;
+      if !held & isundefined(core.l2[x][d]) then return false; end;
+      if !isundefined(core.l2[x][d]) then
+        if core.l2[x][d] != 0 then return false; end;
       end;
     end;
   end;
   for s : slot_t do
     for d : dword_t do
-      if !isundefined(st.slot[s].data[d]) then
-        if st.slot[s].data[d] != 0 then return false; end;
+      if !isundefined(core.slot[s].data[d]) then
+        if core.slot[s].data[d] != 0 then return false; end;
       end;
     end;
   end;
@@ -1215,9 +1217,9 @@ begin
 end;
 
 invariant "an idle unit holds every atomic in its latest copy"
-  st.inflight = 0 -> idle_lines_current();
+  core.inflight = 0 -> idle_lines_current();
 
 -- PROGRESS
 
 liveness "every accepted beat answers"
-  st.inflight = 0;
+  PROGRESS = 0 | core.inflight = 0;
