@@ -80,6 +80,12 @@ A beat is taken at each rising edge of ``clk`` where ``req_valid`` and
 its latency. ``req_ready`` depends only on the unit's state and never on
 ``req_valid`` in the same cycle. Every accepted beat gets exactly one response.
 
+With fewer than 16 ALU lanes the intake paces beats. After it accepts an
+atomic beat (opcode 0 to 9) whose active lanes put *n* lanes on one ALU lane
+(lane *k* on ALU lane ``k % ALU_LANES``, *n* the most on any one),
+``req_ready`` is 0 for the *n* - 1 cycles that follow, so that a stream of
+16-lane beats does not queue inside the unit.
+
 ====== ========= ===========================================================
 req_op name      lane function (``old`` is the dword before, ``new`` after)
 ====== ========= ===========================================================

@@ -507,6 +507,57 @@ module iau_tb;
     foreach (NONRESIDENT_TILES[index]) check_counter(NONRESIDENT_TILES[index] / 8);
   endtask
 
+  // CREDIT AUDIT
+  // With every credit back at the unit, holding them must stop the unit after exactly its own count
+  // on each channel, however much traffic came before. A FLUSH and a MAP wait at zero credits too.
+  task automatic wait_credits_home();
+    longint start = cycle;
+    while ((sb.rsp_owed > 0 || l2.unit_credits != L2_REQ_CREDITS) && cycle - start < BEAT_TIMEOUT) @(negedge clk);
+    if (sb.rsp_owed > 0 || l2.unit_credits != L2_REQ_CREDITS) begin
+      fail($sformatf("credits not back after %0d cycles: %0d response credits owed, unit holds %0d request credits", cycle - start,
+                     sb.rsp_owed, l2.unit_credits));
+    end
+  endtask
+
+  task automatic audit_credits(string where);
+    line_addr_t hot[$];
+    int answered_before;
+    int requests_before;
+    for (int index = 0; index < 4; index++) hot.push_back(stim.fresh_line());
+    touch(hot);
+    wait_credits_home();
+
+    // response channel
+    answered_before = sb.answered;
+    hold_rsp_credits = 1;
+    for (int round = 0; round < RSP_CREDITS; round++) send(line_beat(random_atomic(), hot[round % 4], rng.below(32)));
+    wait_cycles(100);
+    send(stim.flush_beat());
+    map_word(0, stim.intent[0]);
+    for (int round = 0; round < 3; round++) send(line_beat(random_atomic(), hot[round % 4], rng.below(32)));
+    wait_cycles(150);
+    if (sb.answered - answered_before != RSP_CREDITS) begin
+      fail($sformatf("%s: %0d responses with response credits held, expected %0d", where, sb.answered - answered_before, RSP_CREDITS));
+    end
+    hold_rsp_credits = 0;
+    wait_idle();
+    wait_credits_home();
+
+    // request channel, from an empty line buffer
+    requests_before = l2.fill_requests + l2.write_backs;
+    l2.hold_credits = 1;
+    for (int round = 0; round < L2_REQ_CREDITS + 4; round++) send(line_beat(OP_ADD, stim.fresh_line(), rng.below(32)));
+    wait_cycles(250);
+    if (l2.fill_requests + l2.write_backs - requests_before != L2_REQ_CREDITS) begin
+      fail($sformatf("%s: %0d L2 requests with request credits held, expected %0d", where, l2.fill_requests + l2.write_backs - requests_before,
+                     L2_REQ_CREDITS));
+    end
+    l2.hold_credits = 0;
+    wait_idle();
+    flush();
+    $display("%s: credit audit done", where);
+  endtask
+
   // TESTS
   `include "iau_tb_tests.svh"
 

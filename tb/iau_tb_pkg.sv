@@ -23,6 +23,7 @@ package iau_tb_pkg;
   localparam int RULE_EXACT = 2;   // exactly then, with nothing ahead of it
   localparam int HIT_LATENCY = 8;
   localparam int BUFFER_LINES = 64;
+  localparam int WORKING_LINES = 4;     // a hit beat on more lines also waits for the line memory port
 
   // ADDRESSES (resource 0 has base 0, so its tile offset is the global tile)
   function automatic line_addr_t line_at(int tile, int index);
@@ -271,6 +272,8 @@ package iau_tb_pkg;
     int worst_by_passes[LANES + 1];
     int count_by_passes[LANES + 1];
     int workload_worst = 0;
+    int exact_checked = 0;               // hit beats held to the exact edge
+    int floor_checked = 0;               // hit beats on more lines, held to the bound
     longint first_accept = -1;
     int ring_reset_answers = 0;
 
@@ -412,8 +415,12 @@ package iau_tb_pkg;
         least = HIT_LATENCY + (beat.groups - 1) + (beat.passes - 1);
         if (latency < least) begin
           fail($sformatf("%s answered at edge %0d, earlier than the %0d that its groups and passes allow", beat.describe(), latency, least));
-        end else if (beat.latency_rule != RULE_FLOOR && latency != least) begin
-          fail($sformatf("hit %s answered at edge %0d, expected exactly edge %0d", beat.describe(), latency, least));
+        end else if (beat.latency_rule != RULE_FLOOR && beat.ok_lines.size() <= WORKING_LINES && latency != least) begin
+          fail($sformatf("hit %s on %0d lines answered at edge %0d, expected exactly edge %0d", beat.describe(), beat.ok_lines.size(), latency, least));
+        end
+        if (beat.latency_rule != RULE_FLOOR) begin
+          if (beat.ok_lines.size() <= WORKING_LINES) exact_checked++;
+          else floor_checked++;
         end
         if (latency > worst_by_passes[beat.passes]) worst_by_passes[beat.passes] = latency;
         count_by_passes[beat.passes]++;

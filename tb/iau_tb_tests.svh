@@ -526,7 +526,7 @@ task automatic test_miss();
     wait_idle();
   end
   flush();
-
+  audit_credits("miss");
 endtask
 
 // FLUSH AND MAP
@@ -626,6 +626,7 @@ task automatic test_flush();
     wait_idle();
   end
   flush();
+  audit_credits("flush");
 endtask
 
 // HOLDS
@@ -661,6 +662,7 @@ task automatic test_hold();
     if (!(again.answer_cycle < second.answer_cycle)) fail("a beat on a dword whose parked atomic had replayed waited for another fill");
   end
   flush();
+  audit_credits("hold");
 endtask
 
 // CREDITS
@@ -730,6 +732,7 @@ task automatic test_credits();
   l2.service_percent = 100;
   flush();
   check_pool_counters();
+  audit_credits("credits");
 endtask
 
 // REGISTER RING
@@ -930,6 +933,26 @@ task automatic core_reset_alone();
   if (sb.ring_reset_answers == errors_before) fail("bench: no ring access fell inside the core reset");
   wait_idle();
 
+  // Core resets that begin while a ring write waits for the core. The write must not land
+  // after the reset has cleared its register.
+  for (int round = 0; round < 6; round++) begin
+    fork
+      ring_write(round % 2 ? REG_CNT_INDEX : 9'(4 * 6), 16'(1 + rng.below(1000)));
+      begin
+        wait (ring_in_valid === 1'b1);
+        repeat (1 + round / 2) @(posedge ring_clk);
+        #(2.0 * (round % 2));
+        @(negedge clk);
+        rst_n = 0;
+        wait_cycles(6);
+        rst_n = 1;
+      end
+    join
+    wait_run();
+    ring_check(REG_CNT_INDEX);
+    ring_check(9'(4 * 6));
+  end
+
   // the unit starts again from nothing
   check_counter(600 / 8);
   ring_check(9'h000);
@@ -976,6 +999,36 @@ task automatic ring_reset_alone();
         ring_run(ring_job(RING_PASS, {KIND_WRITE, 4'(ring_node_id + 1), 1'b0, 9'h005}, value));
         ring_run(ring_job(RING_WAIT, 0, 0, rng.below(20)));
       end
+      // ring resets that fall while the core is taking a counter read, at offsets across the frame,
+      // with traffic on non-resident tiles so that the read waits for the counter memory
+      stim.pool_from('{600, 608, 616, 624, 700, 1030}, 4);
+      for (int round = 0; round < 24; round++) begin
+        bit [15:0] value = 16'(rng.next());
+        bit [15:0] index = 16'(rng.below(16384));
+        bit judged;
+        iau_ring_job pending = ring_request_job(0, REG_CNT_DATA, 0);
+        iau_ring_job write = ring_request_job(1, 9'(4 * 5 + 1), value);
+        ring_write(REG_CNT_INDEX, 16'(NONRESIDENT_TILES[round % 4] / 8));
+        pending.action = RING_SEND;
+        fork
+          ring_run(pending);
+          begin
+            wait (ring_in_valid === 1'b1);
+            repeat (1 + round % 3) @(posedge ring_clk);
+            #(0.7 * (round / 3));
+            ring_rst_n = 0;
+          end
+        join
+        ring_jobs.push_back(ring_job(RING_RESET, 0, 0, 2));
+        ring_jobs.push_back(write);
+        ring_wait(write);
+        sb.judge_ring(1, 9'(4 * 5 + 1), value, ring_node_id, write, judged);
+        ring_check(9'(4 * 5 + 1));
+        ring_write(REG_CNT_INDEX, index);
+        ring_check(REG_CNT_INDEX);
+      end
+      ring_write(REG_CNT_INDEX, 16'd0);
+
       // a long reset with a frame in passage
       ring_jobs.push_back(ring_job(RING_FRAME, {KIND_READ, 4'(ring_node_id + 3), 1'b0, 9'h001}, 16'h0));
       ring_run(ring_job(RING_RESET, 0, 0, 10));
@@ -1024,6 +1077,8 @@ task automatic test_hits();
   end
   flush();
   directed_groups();
+  $display("hits: %0d directed beats at the exact edge, %0d on more than %0d lines held to the bound", sb.exact_checked, sb.floor_checked, WORKING_LINES);
+  if (sb.exact_checked == 0 || sb.floor_checked == 0) fail("hits: the directed beats did not reach both latency rules");
 endtask
 
 // RANDOM
@@ -1063,4 +1118,5 @@ task automatic test_random();
   drain_percent = 0;
   flush();
   check_pool_counters();
+  audit_credits("random");
 endtask
