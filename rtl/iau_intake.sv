@@ -73,6 +73,10 @@ module iau_intake
   logic                   control_enable;
   logic [1:0]             entry_clk;
   logic [1:0]             entry_load;
+  logic                   head_clk;
+  logic                   head_enable;
+  logic                   head_load;
+  logic                   spare_clk;
   logic                   rl_clk;
   logic                   rl_enable;
   logic                   beat_clk;
@@ -84,13 +88,26 @@ module iau_intake
   logic                   write_select_q;   // entry that takes the next beat
   logic [1:0]             in_tm_q;          // one-hot: the entry in TM
 
-  // Fields of the two beat entries, each zero unless its beat is in TM
-  logic [1:0][3:0]        entry_op;
+  // Fields that TM works on, for the beat in TM (head) and for the beat behind it (spare)
+  typedef struct packed {
+    logic [3:0]        op;
+    logic [15:0]       usable;        // active lanes that pass the checks without the table
+    logic [15:0][15:0] offset;        // tile in the resource
+    logic [15:0]       word_carry;    // carry of base and offset into the bitmap word
+    logic [15:0][8:0]  line;
+    logic [16:0]       base;
+    logic [16:0]       count;
+    logic              table_valid;
+  } tm_fields_t;
+
+  tm_fields_t             port_fields;
+  tm_fields_t             spare_q;
+  tm_fields_t             head_q;
+  logic                   spare_select;     // the head loads the waiting beat
+
+  // Fields of the two beat entries that only pass to RL, each zero unless its beat is in TM
   logic [1:0][7:0]        entry_tag;
   logic [1:0][15:0]       entry_mask;
-  logic [1:0][15:0]       entry_candidate;
-  logic [1:0][15:0][16:0] entry_tile;
-  logic [1:0][15:0][8:0]  entry_line;
   logic [1:0][15:0][4:0]  entry_dword;
   logic [1:0]             entry_word_high;    // MAP word number bit 9
   logic [1:0][511:0]      entry_operand;
@@ -122,9 +139,6 @@ module iau_intake
   logic                   accept;
   logic                   special_in;
   logic                   reserved_in;
-  logic [15:0][17:0]      tile_sum;
-  logic [15:0]            lane_fault;
-  logic [15:0]            lane_candidate;
   logic [LANE_SETS:0]     passes_at_least;
   logic [3:0]             pace_load;
   logic [3:0]             pace_next;
@@ -132,6 +146,10 @@ module iau_intake
 
   logic                   tm_valid;
   logic [3:0]             tm_op;
+  logic [15:0][10:0]      word_sum;         // bitmap word of the tile, and the overflow
+  logic [15:0][6:0]       low_sum;
+  logic [15:0][9:0]       word_offset;      // bitmap words past the word of the base
+  logic [15:0]            beyond_count;
   logic [15:0]            tm_candidate;
   logic [15:0][16:0]      tm_tile;
   logic [15:0][8:0]       tm_line;
@@ -191,6 +209,21 @@ module iau_intake
     return total;
   endfunction
 
+  // Carry out of a seven-bit sum, built as a prefix tree
+  function automatic logic low_carry(input logic [6:0] left, input logic [6:0] right);
+    logic [6:0] generate_bits;
+    logic [6:0] propagate_bits;
+    logic       generate_low;
+    logic       generate_high;
+    logic       propagate_high;
+    generate_bits = left & right;
+    propagate_bits = left | right;
+    generate_low = generate_bits[3] | (propagate_bits[3] & generate_bits[2]) | (&propagate_bits[3:2] & (generate_bits[1] | (propagate_bits[1] & generate_bits[0])));
+    generate_high = generate_bits[6] | (propagate_bits[6] & (generate_bits[5] | (propagate_bits[5] & generate_bits[4])));
+    propagate_high = &propagate_bits[6:4];
+    return generate_high | (propagate_high & generate_low);
+  endfunction
+
   function automatic logic [4:0] count_quad(input logic [3:0] bits);
     logic [4:0] total;
     total[0] = |bits;
@@ -231,6 +264,20 @@ module iau_intake
     );
   end
 
+  iau_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  iau_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
   iau_clock_gate u_rl_gate (
     .clk         (clk),
     .enable      (rl_enable),
@@ -251,55 +298,72 @@ module iau_intake
   assign entry_load[0] = accept & ~write_select_q;
   assign entry_load[1] = accept & write_select_q;
 
-  // TILE MAPPING AND FAULTS
-  // The table is read by the beat on the port, so that each entry holds global tiles
-  // and the TM cycle starts from registers.
+  // CHECKS WITHOUT THE TABLE
+  // The table entry is registered with the beat, together with the carry of each lane's
+  // sum out of its low seven bits. The tile sums, the count check and the faults that
+  // depend on the entry are made in TM.
   assign table_entry = req_rid;
   assign special_in = (req_op == OP_MAP) | (req_op == OP_FLUSH);
   assign reserved_in = req_op[3:2] == 2'b11;
 
   always_comb begin
+    port_fields.op = req_op;
+    port_fields.base = table_base;
+    port_fields.count = table_count;
+    port_fields.table_valid = table_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      tile_sum[lane] = {1'b0, table_base} + {2'b00, req_addr[32*lane+16 +: 16]};
-      lane_fault[lane] = ~table_valid | reserved_in | (req_addr[32*lane +: 2] != 2'b00) | ({1'b0, req_addr[32*lane+16 +: 16]} >= table_count) | tile_sum[lane][17];
-      lane_candidate[lane] = req_mask[lane] & ~lane_fault[lane] & ~special_in;
+      port_fields.usable[lane] = req_mask[lane] & (req_addr[32*lane +: 2] == 2'b00) & ~special_in & ~reserved_in;
+      port_fields.offset[lane] = req_addr[32*lane+16 +: 16];
+      port_fields.word_carry[lane] = low_carry(table_base[6:0], req_addr[32*lane+16 +: 7]);
+      port_fields.line[lane] = req_addr[32*lane+7 +: 9];
     end
   end
 
+  // HEAD AND SPARE REGISTERS
+  // The head always holds the beat in TM, so TM logic starts from a register and not from
+  // a select between entries. It loads from the port, or from the spare when a beat waits
+  // there. The spare takes every accepted beat and is read only when that beat had to wait.
+  // beat_leave comes too late in the cycle for a clock gate's enable, so the head's gate
+  // opens whenever a beat could move in, the load is a select in the data path, and the
+  // register is kept as written so that synthesis does not turn that select into a gate.
+  assign spare_select = |(entry_valid_q & ~in_tm_q);
+  assign head_enable = accept | spare_select;
+  assign head_load = ~tm_valid | beat_leave;
+
+  always_ff @(posedge spare_clk) begin
+    spare_q <= port_fields;
+  end
+
+  (* keep *)
+  always_ff @(posedge head_clk) begin
+    if (head_load) begin
+      head_q <= spare_select ? spare_q : port_fields;
+    end
+  end
+
+  // BEAT ENTRIES
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic [3:0]        op_q;
     logic [7:0]        tag_q;
     logic [15:0]       mask_q;
-    logic [15:0]       candidate_n_q;
-    logic [15:0][16:0] tile_n_q;
-    logic [15:0][8:0]  line_q;
     logic [15:0][4:0]  dword_q;
     logic              word_high_q;
     logic [511:0]      operand_q;
     logic [511:0]      compare_q;
 
     always_ff @(posedge entry_clk[e]) begin
-      op_q <= req_op;
       tag_q <= req_tag;
       mask_q <= req_mask;
-      candidate_n_q <= ~lane_candidate;
       word_high_q <= req_addr[16];
       operand_q <= req_operand;
       compare_q <= req_compare;
       for (int lane = 0; lane < LANES; lane++) begin
-        tile_n_q[lane] <= ~tile_sum[lane][16:0];
-        line_q[lane] <= req_addr[32*lane+7 +: 9];
         dword_q[lane] <= req_addr[32*lane+2 +: 5];
       end
     end
 
     // Each entry shows its beat only while the beat is in TM
-    assign entry_op[e] = op_q & {4{in_tm_q[e]}};
     assign entry_tag[e] = tag_q & {8{in_tm_q[e]}};
     assign entry_mask[e] = mask_q & {16{in_tm_q[e]}};
-    assign entry_candidate[e] = ~candidate_n_q & {16{in_tm_q[e]}};
-    assign entry_tile[e] = ~tile_n_q & {272{in_tm_q[e]}};
-    assign entry_line[e] = line_q & {144{in_tm_q[e]}};
     assign entry_dword[e] = dword_q & {80{in_tm_q[e]}};
     assign entry_word_high[e] = word_high_q & in_tm_q[e];
     assign entry_operand[e] = operand_q & {512{in_tm_q[e]}};
@@ -370,13 +434,31 @@ module iau_intake
 
   // TM: CURRENT BEAT
   assign tm_valid = |(entry_valid_q & in_tm_q);
-  assign tm_op = entry_op[0] | entry_op[1];
-  assign tm_candidate = entry_candidate[0] | entry_candidate[1];
-  assign tm_tile = entry_tile[0] | entry_tile[1];
-  assign tm_line = entry_line[0] | entry_line[1];
+  assign tm_op = head_q.op;
+  assign tm_line = head_q.line;
   assign special = (tm_op == OP_MAP) | (tm_op == OP_FLUSH);
   assign is_map = tm_op == OP_MAP;
   assign pending_candidate = pending_q & tm_candidate;
+
+  // TILE MAPPING AND FAULTS
+  // Lanes of a beat share the base, so their relations are taken from the offsets. The
+  // bitmap word of a tile (bank and row) is the base word plus word_offset, and the
+  // registered carry gives word_offset without waiting for a sum. The full sums only feed
+  // the chosen rows, the group lines and the overflow fault.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      low_sum[lane] = head_q.base[6:0] + head_q.offset[lane][6:0];
+      word_sum[lane] = {1'b0, head_q.base[16:7]} + {2'b00, head_q.offset[lane][15:7]} + {10'd0, head_q.word_carry[lane]};
+      tm_tile[lane] = {word_sum[lane][9:0], low_sum[lane]};
+      if (head_q.word_carry[lane]) begin
+        word_offset[lane] = {1'b0, head_q.offset[lane][15:7]} + 10'd1;
+      end else begin
+        word_offset[lane] = {1'b0, head_q.offset[lane][15:7]};
+      end
+      beyond_count[lane] = {1'b0, head_q.offset[lane]} >= head_q.count;
+      tm_candidate[lane] = head_q.usable[lane] & head_q.table_valid & ~beyond_count[lane] & ~word_sum[lane][10];
+    end
+  end
 
   // LANE RELATIONS
   // Candidates of one line share their state, so the lowest candidate of a line leads it
@@ -385,9 +467,9 @@ module iau_intake
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
         if (other < lane) begin
-          same_bank[lane][other] = tm_tile[lane][8:7] == tm_tile[other][8:7];
-          same_row[lane][other] = tm_tile[lane][16:9] == tm_tile[other][16:9];
-          same_low[lane][other] = {tm_tile[lane][6:0], tm_line[lane]} == {tm_tile[other][6:0], tm_line[other]};
+          same_bank[lane][other] = word_offset[lane][1:0] == word_offset[other][1:0];
+          same_row[lane][other] = word_offset[lane][9:2] == word_offset[other][9:2];
+          same_low[lane][other] = {head_q.offset[lane][6:0], tm_line[lane]} == {head_q.offset[other][6:0], tm_line[other]};
           other_row[lane][other] = same_bank[lane][other] & ~same_row[lane][other];
           same_line[lane][other] = same_bank[lane][other] & same_row[lane][other] & same_low[lane][other];
         end else begin

@@ -73,6 +73,7 @@ module iau_ring (
   logic [15:0] out_data_q;
   logic        ack_n_sync;
   logic        ready_sync;
+  logic        sync_rst_n_q;    // reset of the ring-side synchronizers, one cycle later
 
   logic        frame_write;
   logic [8:0]  frame_address;
@@ -232,16 +233,24 @@ module iau_ring (
   assign ring_out_data = out_data_q;
 
   // SYNCHRONIZERS
+  // The ring-side synchronizers take their reset from a register of their own, one cycle
+  // after the node. Synthesis times every path into a pin against the tightest limit on
+  // that pin, and the first stage carries the crossing's one-period limit, which would
+  // otherwise hold the reset port too. The later release only delays the next core request.
+  always_ff @(posedge ring_clk) begin
+    sync_rst_n_q <= ring_rst_n;
+  end
+
   iau_sync u_ack_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (sync_rst_n_q),
     .async_in (core_ack_n_q),
     .sync_out (ack_n_sync)
   );
 
   iau_sync u_ready_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (sync_rst_n_q),
     .async_in (core_ready),
     .sync_out (ready_sync)
   );
