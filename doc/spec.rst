@@ -77,8 +77,8 @@ already on its way when the intake stalls.
 ===== ====== =====================================================================
 cycle stage  work
 ===== ====== =====================================================================
-0     accept handshake into the input register
-1     TM     resource table, global tile, faults, groups, bitmap address to the macros
+0     accept handshake into the input register, resource table entry
+1     TM     global tile, faults, groups, bitmap address to the macros
 2     RL     bitmap words, lane status, tag lookup of up to four lines
 3     CL     lookup correction, slot allocation, use counts, park decision, holds,
              read of the first pass's line
@@ -100,8 +100,10 @@ Front end
 ~~~~~~~~~
 
 The front end (intake, resource table and residency) hands the core one
-group per cycle. In TM it reads the resource table entry of the beat, adds
-the base tile to each lane's tile in an 18-bit sum, and marks faults. It then
+group per cycle. The resource table entry of the beat is read in the
+acceptance cycle and registered with the beat, because the request inputs
+leave only about 500 ps of that cycle. In TM the intake adds the base tile to
+each lane's tile in an 18-bit sum and marks faults. It then
 chooses one bitmap row per bank and up to four distinct lines, which form the
 group. A beat that needs two rows of one bank or more than four lines spends
 one more TM cycle for each further group. In RL the bitmap words give each
