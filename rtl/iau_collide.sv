@@ -30,8 +30,9 @@ module iau_collide
   input  logic [3:0][SLOTS-1:0]               lookup_onehot,
   input  logic [3:0]                          lookup_valid,
   input  logic [SLOTS-1:0]                    slot_filling,
-  output logic [3:0][SLOTS-1:0]               hold_read_onehot,
-  input  logic [3:0][DWORDS-1:0]              hold_read_mask,
+  input  logic [SLOTS-1:0]                    slot_parked,
+  output logic [SLOTS-1:0]                    hold_read_onehot,
+  input  logic [DWORDS-1:0]                   hold_read_mask,
 
   // VICTIM AND ALLOCATION
   input  logic                                victim_found,
@@ -40,6 +41,8 @@ module iau_collide
   input  logic                                victim_dirty,
   input  logic [LINE_ADDR_BITS-1:0]           victim_line,
   output logic [SLOTS-1:0]                    victim_exclude_group,
+  output logic [3:0]                          group_hit_valid,
+  output logic [3:0][SLOT_BITS-1:0]           group_hit_slot,
   output logic                                allocate,
   output logic [LINE_ADDR_BITS-1:0]           allocate_line,
 
@@ -52,12 +55,12 @@ module iau_collide
   output logic                                job_writeback,
 
   // COUNTS AND HOLDS
-  output logic [SLOTS-1:0]                    use_increment,
-  output logic [SLOTS-1:0]                    parked_increment,
-  output logic [SLOTS-1:0]                    parked_decrement,
-  output logic [3:0]                          hold_set_valid,
-  output logic [3:0][SLOTS-1:0]               hold_set_onehot,
-  output logic [3:0][DWORDS-1:0]              hold_set_mask,
+  output logic [SLOTS-1:0]                    assembly_slots,
+  output logic                                walk_busy,
+  output logic                                hold_set_valid,
+  output logic [SLOT_BITS-1:0]                hold_set_slot,
+  output logic [DWORDS-1:0]                   hold_set_mask,
+  input  logic                                hold_release_valid,
 
   // LINE READS AND PINS
   output logic                                cl_read_want,
@@ -97,6 +100,36 @@ module iau_collide
   output logic                                busy
 );
 
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  // Lane pair flags are kept for m < k only.
+  function automatic logic [PAIRS-1:0] pack_pairs(input logic [LANES-1:0][LANES-1:0] full);
+    logic [PAIRS-1:0] pairs;
+    int p;
+    p = 0;
+    for (int m = 0; m < LANES; m++) begin
+      for (int k = m + 1; k < LANES; k++) begin
+        pairs[p] = full[m][k];
+        p = p + 1;
+      end
+    end
+    return pairs;
+  endfunction
+
+  function automatic logic [LANES-1:0][LANES-1:0] unpack_pairs(input logic [PAIRS-1:0] pairs);
+    logic [LANES-1:0][LANES-1:0] full;
+    int p;
+    p = 0;
+    full = '0;
+    for (int m = 0; m < LANES; m++) begin
+      for (int k = m + 1; k < LANES; k++) begin
+        full[m][k] = pairs[p];
+        p = p + 1;
+      end
+    end
+    return full;
+  endfunction
+
   // CL GROUP REGISTERS
   logic                                cl_valid;
   logic                                cl_last;
@@ -119,12 +152,14 @@ module iau_collide
   logic [3:0]                          cl_loadable;
   logic [3:0][DWORDS-1:0]              cl_dword_mask;
   logic [LANES-1:0][LANES-1:0]         cl_pair_equal;
+  logic [PAIRS-1:0]                    cl_pair_equal_q;
 
   // BEAT ASSEMBLY REGISTERS
   logic                                assembly_active;
   logic                                assembly_park;
   logic [SLOTS-1:0]                    assembly_slot_mask;
   logic [LANES-1:0][LANES-1:0]         assembly_same;
+  logic [PAIRS-1:0]                    assembly_same_q;
   logic [LANES-1:0][SLOT_BITS-1:0]     assembly_slot;
   logic [LANES-1:0][4:0]               assembly_dword;
   logic [2*LANES-1:0]                  assembly_status;
@@ -210,13 +245,24 @@ module iau_collide
   logic [3:0][SLOT_BITS-1:0]   rl_slot;
   logic [3:0][SLOTS-1:0]       rl_onehot;
   logic [3:0]                  rl_allocated;
+  logic [3:0][3:0]             line_equal;
+
+  // The incoming lines are compared with every CL line, so that the allocated one is picked
+  // after the compare.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        line_equal[i][j] = (fe_line[i] == cl_line[j]);
+      end
+    end
+  end
   logic [3:0]                  rl_evicted;
   logic [3:0]                  rl_loadable;
   logic [1:0]                  rl_first_line;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rl_allocated[i] = allocate & (fe_line[i] == allocate_line);
+      rl_allocated[i] = allocate & (|(line_equal[i] & allocate_onehot));
       rl_evicted[i] = allocate & (|(lookup_onehot[i] & victim_onehot));
       if (rl_allocated[i]) begin
         rl_hit[i] = 1'b1;
@@ -237,11 +283,44 @@ module iau_collide
     end
   end
 
+  // CL: HOLD READS
+  // The hold masks have one read port. Only lines whose slot has parked beats need it, and the
+  // group stays in CL one cycle for each such line beyond the first. With none left to read, the
+  // port points at the lowest needed line, which a parked beat sets at its decision.
+  logic [3:0]       hold_done;
+  logic             held_seen;
+  logic [3:0]       parked_line;
+  logic [3:0]       hold_pending;
+  logic [1:0]       hold_index;
+  logic [3:0]       hold_index_onehot;
+  logic             hold_more;
+  logic             line_held;
+  logic [SLOTS-1:0] walk_onehot;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      parked_line[i] = |(cl_onehot[i] & slot_parked);
+    end
+    hold_pending = cl_needed & cl_hit & parked_line & ~hold_done;
+    hold_index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if ((|hold_pending) ? hold_pending[i] : cl_needed[i]) begin
+        hold_index = 2'(i);
+      end
+    end
+    hold_index_onehot = 4'd1 << hold_index;
+  end
+
+  assign hold_more = |(hold_pending & ~hold_index_onehot);
+  assign line_held = (|hold_pending) & (|(hold_read_mask & cl_dword_mask[hold_index]));
+  assign hold_read_onehot = walk_busy ? walk_onehot : cl_onehot[hold_index];
+
   // CL: PARK DECISION
+  // Leaving CL does not wait for the park decision, so that cl_take comes early. Every last
+  // group therefore needs room in the op queue.
   logic [3:0][SLOT_BITS-1:0]   slot_after;
   logic [3:0][SLOTS-1:0]       onehot_after;
   logic [3:0]                  line_filling;
-  logic [3:0]                  line_held;
   logic                        group_park;
   logic                        beat_park;
   logic                        decided_free;
@@ -254,24 +333,21 @@ module iau_collide
       slot_after[i] = allocate_onehot[i] ? victim_slot : cl_slot[i];
       onehot_after[i] = allocate_onehot[i] ? victim_onehot : cl_onehot[i];
       line_filling[i] = cl_needed[i] & (allocate_onehot[i] | (cl_hit[i] & (|(cl_onehot[i] & slot_filling))));
-      line_held[i] = cl_needed[i] & cl_hit[i] & (|(hold_read_mask[i] & cl_dword_mask[i]));
     end
   end
 
-  assign hold_read_onehot = cl_onehot;
-  assign group_park = (|line_filling) | (|line_held);
+  assign group_park = (|line_filling) | held_seen | line_held;
   assign beat_park = assembly_park | group_park;
-  assign decided_free = ~decided_valid | decided_parked | direct_done;
-  assign beat_go = decided_free & (~beat_park | queue_can_enqueue);
-  assign normal_leave = cl_valid & ~cl_special & slots_ready & (~cl_last | beat_go);
+  assign decided_free = ~decided_valid | (decided_parked & ~walk_busy) | direct_done;
+  assign beat_go = decided_free & queue_can_enqueue;
+  assign normal_leave = cl_valid & ~cl_special & slots_ready & ~hold_more & ~walk_busy & (~cl_last | beat_go);
   assign flush_start = cl_valid & cl_special & ~flush_busy;
   assign flush_tag = cl_tag;
   assign cl_leave = normal_leave | flush_start;
   assign cl_take = ~cl_valid | cl_leave;
 
-  // CL: COUNTS AND HOLDS
+  // CL: COUNTS
   logic [SLOTS-1:0] group_slot_mask;
-  logic             hold_enable;
 
   always_comb begin
     group_slot_mask = '0;
@@ -282,21 +358,54 @@ module iau_collide
     end
   end
 
-  // Every group but the last sets its holds at once, because the beat may still park. A beat
-  // that goes direct takes its parked counts back, which clears those holds.
-  assign hold_enable = normal_leave & (~cl_last | beat_park);
-  assign use_increment = normal_leave ? group_slot_mask : '0;
-  assign parked_increment = hold_enable ? group_slot_mask : '0;
-  assign parked_decrement = (normal_leave & cl_last & ~beat_park) ? assembly_slot_mask : '0;
+  assign assembly_slots = assembly_slot_mask;
   assign queue_enqueue = normal_leave & cl_last & beat_park;
 
+  // PARK WALK
+  // A parked beat sets the holds and parked count of one line at its decision, and those of its
+  // other slots from the decided register, one slot a cycle, while CL waits. A release from a
+  // replay has the hold port first. No line is in two groups of a beat, so the line set at the
+  // decision holds every lane of the beat on its slot.
+  logic                 decision_set;
+  logic [LANES-1:0]     decision_lanes;
+  logic [LANES-1:0]     walk_pending;
+  logic [SLOT_BITS-1:0] walk_slot;
+  logic [LANES-1:0]     walk_lanes;
+  logic [DWORDS-1:0]    walk_mask;
+  logic                 walk_step;
+
+  assign walk_busy = |walk_pending;
+  assign walk_step = walk_busy & ~hold_release_valid;
+
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      hold_set_valid[i] = hold_enable & cl_needed[i];
-      hold_set_onehot[i] = onehot_after[i];
-      hold_set_mask[i] = cl_dword_mask[i];
+    walk_slot = '0;
+    for (int k = LANES - 1; k >= 0; k--) begin
+      if (walk_pending[k]) begin
+        walk_slot = decided_slot[k];
+      end
+    end
+    walk_mask = '0;
+    for (int k = 0; k < LANES; k++) begin
+      walk_lanes[k] = walk_pending[k] & (decided_slot[k] == walk_slot);
+      if (walk_lanes[k]) begin
+        walk_mask[decided_dword[k]] = 1'b1;
+      end
+    end
+    walk_onehot = '0;
+    walk_onehot[walk_slot] = 1'b1;
+  end
+
+  assign decision_set = queue_enqueue & ~hold_release_valid & cl_needed[hold_index];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      decision_lanes[k] = decision_set & cl_member[k] & (cl_lane_line[k] == hold_index);
     end
   end
+
+  assign hold_set_valid = walk_step | decision_set;
+  assign hold_set_slot = walk_busy ? walk_slot : slot_after[hold_index];
+  assign hold_set_mask = walk_busy ? walk_mask : cl_dword_mask[hold_index];
 
   // CL: LINE READS AND PINS
   assign cl_read_slot = cl_slot[cl_first_line];
@@ -314,6 +423,8 @@ module iau_collide
       if (cl_valid && cl_hit[i]) begin
         victim_exclude_group = victim_exclude_group | cl_onehot[i];
       end
+      group_hit_valid[i] = cl_valid & cl_hit[i];
+      group_hit_slot[i] = cl_slot[i];
     end
   end
 
@@ -418,30 +529,45 @@ module iau_collide
       assembly_active <= 1'b0;
       assembly_park <= 1'b0;
       assembly_slot_mask <= '0;
-      assembly_same <= '0;
+      assembly_same_q <= '0;
       decided_valid <= 1'b0;
       decided_parked <= 1'b0;
+      walk_pending <= '0;
+      hold_done <= '0;
+      held_seen <= 1'b0;
     end else begin
       if (cl_take) begin
         cl_valid <= fe_valid;
+        hold_done <= '0;
+        held_seen <= 1'b0;
+      end else if (!walk_busy) begin
+        hold_done <= hold_done | (hold_pending & hold_index_onehot);
+        held_seen <= held_seen | line_held;
+      end
+      if (queue_enqueue) begin
+        for (int k = 0; k < LANES; k++) begin
+          walk_pending[k] <= beat_ok[k] & ~decision_lanes[k];
+        end
+      end else if (walk_step) begin
+        walk_pending <= walk_pending & ~walk_lanes;
       end
       if (normal_leave) begin
         if (cl_last) begin
           assembly_active <= 1'b0;
           assembly_park <= 1'b0;
           assembly_slot_mask <= '0;
-          assembly_same <= '0;
+          assembly_same_q <= '0;
         end else begin
           assembly_active <= 1'b1;
           assembly_park <= beat_park;
           assembly_slot_mask <= beat_slot_mask;
-          assembly_same <= beat_same;
+          assembly_same_q <= pack_pairs(beat_same);
         end
       end
       if (normal_leave && cl_last) begin
         decided_valid <= 1'b1;
         decided_parked <= beat_park;
-      end else if (decided_parked || direct_done) begin
+      end else if ((decided_parked && !walk_busy) || direct_done) begin
         decided_valid <= 1'b0;
         decided_parked <= 1'b0;
       end
@@ -449,25 +575,43 @@ module iau_collide
   end
 
   // GROUP DATA
+  // The group and decided registers hang on gates that open exactly when they load, so they
+  // need no enables of their own.
+  logic group_clk;
+  logic decided_clk;
+  logic group_load;
+
+  assign group_load = cl_take & fe_valid;
+
+  iau_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_load),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    cl_last <= fe_last;
+    cl_special <= rl_special;
+    cl_op <= fe_op;
+    cl_tag <= fe_tag;
+    cl_member <= fe_member;
+    cl_ok <= rl_ok;
+    cl_status <= fe_status;
+    cl_line <= fe_line;
+    cl_lane_line <= fe_lane_line;
+    cl_lane_dword <= fe_lane_dword;
+    cl_operand <= fe_operand;
+    cl_compare <= fe_compare;
+    cl_needed <= rl_needed & {4{~rl_special}};
+    cl_first_line <= rl_first_line;
+    cl_dword_mask <= rl_dword_mask;
+    cl_pair_equal_q <= pack_pairs(rl_pair_equal);
+  end
+
   always_ff @(posedge data_clk) begin
-    if (cl_take && fe_valid) begin
-      cl_last <= fe_last;
-      cl_special <= rl_special;
-      cl_op <= fe_op;
-      cl_tag <= fe_tag;
-      cl_member <= fe_member;
-      cl_ok <= rl_ok;
-      cl_status <= fe_status;
-      cl_line <= fe_line;
-      cl_lane_line <= fe_lane_line;
-      cl_lane_dword <= fe_lane_dword;
-      cl_operand <= fe_operand;
-      cl_compare <= fe_compare;
-      cl_needed <= rl_needed & {4{~rl_special}};
-      cl_first_line <= rl_first_line;
+    if (group_load) begin
       cl_loadable <= rl_loadable & {4{~rl_special}};
-      cl_dword_mask <= rl_dword_mask;
-      cl_pair_equal <= rl_pair_equal;
       cl_hit <= rl_hit;
       cl_slot <= rl_slot;
       cl_onehot <= rl_onehot;
@@ -492,6 +636,17 @@ module iau_collide
     end
   end
 
+  // PAIR AND OPERAND VIEWS
+  logic [PAIRS-1:0]    decided_same_q;
+  logic [32*LANES-1:0] decided_operand_n;
+  logic [32*LANES-1:0] decided_compare_n;
+
+  assign cl_pair_equal = unpack_pairs(cl_pair_equal_q);
+  assign assembly_same = unpack_pairs(assembly_same_q);
+  assign decided_same = unpack_pairs(decided_same_q);
+  assign decided_operand = ~decided_operand_n;
+  assign decided_compare = ~decided_compare_n;
+
   // DECIDED BEAT DATA
   // Loaded whenever a last group sits in CL and the register is free, whether or not the group
   // leaves, so that the wide enable does not wait for the decision.
@@ -499,23 +654,28 @@ module iau_collide
 
   assign decided_load = cl_valid & cl_last & ~cl_special & decided_free;
 
-  always_ff @(posedge data_clk) begin
-    if (decided_load) begin
-      decided_tag <= cl_tag;
-      decided_op <= cl_op;
-      decided_status <= beat_status;
-      decided_slot <= beat_slot;
-      decided_dword <= beat_dword;
-      decided_operand <= cl_operand;
-      decided_compare <= cl_compare;
-      decided_slot_mask <= beat_slot_mask;
-      decided_same <= beat_same;
-      decided_first_slot <= beat_first_slot;
-      decided_first_select <= beat_first_select;
-      decided_single <= ~|(beat_ok & ~beat_first_select);
-      decided_line_valid <= cl_loadable;
-      decided_line_slot <= cl_slot;
-    end
+  iau_clock_gate u_decided_gate (
+    .clk         (clk),
+    .enable      (decided_load),
+    .test_enable (scan_en),
+    .gclk        (decided_clk)
+  );
+
+  always_ff @(posedge decided_clk) begin
+    decided_tag <= cl_tag;
+    decided_op <= cl_op;
+    decided_status <= beat_status;
+    decided_slot <= beat_slot;
+    decided_dword <= beat_dword;
+    decided_operand_n <= ~cl_operand;
+    decided_compare_n <= ~cl_compare;
+    decided_slot_mask <= beat_slot_mask;
+    decided_same_q <= pack_pairs(beat_same);
+    decided_first_slot <= beat_first_slot;
+    decided_first_select <= beat_first_select;
+    decided_single <= ~|(beat_ok & ~beat_first_select);
+    decided_line_valid <= cl_loadable;
+    decided_line_slot <= cl_slot;
   end
 
   assign busy = cl_valid | assembly_active;

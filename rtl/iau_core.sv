@@ -51,6 +51,9 @@ module iau_core
 
   localparam int LANE_GROUPS = ALU_LANES / 4;
 
+  // Eight ALU lanes change lines every four passes, which three working lines keep up with.
+  localparam int WORKING = (ALU_LANES >= LANES) ? 4 : 3;
+
   // LINE TAGS
   logic [3:0]                          lookup_hit;
   logic [3:0][SLOT_BITS-1:0]           lookup_slot;
@@ -60,23 +63,26 @@ module iau_core
   logic [SLOTS-1:0]                    slot_valid;
   logic [SLOTS-1:0]                    slot_filling;
   logic [SLOTS-1:0]                    slot_dirty;
-  logic [3:0][SLOTS-1:0]               hold_read_onehot;
-  logic [3:0][DWORDS-1:0]              hold_read_mask;
+  logic [SLOTS-1:0]                    slot_parked;
+  logic [SLOTS-1:0]                    hold_read_onehot;
+  logic [DWORDS-1:0]                   hold_read_mask;
   logic                                victim_found;
   logic [SLOT_BITS-1:0]                victim_slot;
   logic                                victim_dirty;
   logic [SLOTS-1:0]                    victim_exclude_group;
+  logic [3:0]                          group_hit_valid;
+  logic [3:0][SLOT_BITS-1:0]           group_hit_slot;
   logic [SLOT_BITS-1:0]                tag_read_slot;
   logic [LINE_ADDR_BITS-1:0]           tag_read_line;
   logic                                allocate;
   logic [LINE_ADDR_BITS-1:0]           allocate_line;
-  logic [SLOTS-1:0]                    use_increment;
-  logic [SLOTS-1:0]                    parked_increment;
-  logic [SLOTS-1:0]                    parked_decrement;
-  logic [SLOTS-1:0]                    replay_parked_decrement;
-  logic [3:0]                          hold_set_valid;
-  logic [3:0][SLOTS-1:0]               hold_set_onehot;
-  logic [3:0][DWORDS-1:0]              hold_set_mask;
+  logic [SLOTS-1:0]                    slot_busy;
+  logic [SLOTS-1:0]                    assembly_slots;
+  logic                                walk_busy;
+  logic [SLOTS-1:0]                    pass_slot_mask;
+  logic                                hold_set_valid;
+  logic [SLOT_BITS-1:0]                hold_set_slot;
+  logic [DWORDS-1:0]                   hold_set_mask;
 
   // COLLISION AND DECIDED BEAT
   logic                                job_space;
@@ -137,9 +143,9 @@ module iau_core
   logic                                queue_empty;
 
   // ISSUE AND PASS PIPELINE
-  logic [WORKING_LINES-1:0]                 line_valid;
-  logic [WORKING_LINES-1:0][SLOT_BITS-1:0]  line_slot;
-  logic [WORKING_LINES-1:0]                 line_ready;
+  logic [WORKING-1:0]                 line_valid;
+  logic [WORKING-1:0][SLOT_BITS-1:0]  line_slot;
+  logic [WORKING-1:0]                 line_ready;
   logic [SLOTS-1:0]                         line_slot_mask;
   logic                                     load_request;
   logic [SLOT_BITS-1:0]                     load_slot;
@@ -166,7 +172,6 @@ module iau_core
   logic [SLOT_BITS-1:0]                     result_slot;
   logic                                     result_first;
   logic                                     result_last;
-  logic                                     result_last_on_slot;
   logic                                     result_empty;
   logic [7:0]                               result_tag;
   logic [2*LANES-1:0]                       result_status;
@@ -204,14 +209,10 @@ module iau_core
   logic [7:0]                               flush_response_tag;
 
   // LINE TAGS
-  // A replayed beat leaves the parked count of a slot when its release walk reaches that slot,
-  // so that no later park on the slot can have its hold bits released.
+  // Victim choice skips every slot that a beat between CL and its merge still needs. A replay
+  // waits for the park walk, so that its release never comes before the walk has counted it.
+  assign slot_busy = assembly_slots | (decided_valid ? decided_slot_mask : '0) | (replay_valid ? replay_slot_mask : '0) | pass_slot_mask;
   assign tag_read_slot = flush_busy ? flush_writeback_slot : victim_slot;
-
-  always_comb begin
-    replay_parked_decrement = '0;
-    replay_parked_decrement[hold_release_slot] = hold_release_valid;
-  end
 
   iau_linetags u_linetags (
     .clk                     (clk),
@@ -227,9 +228,12 @@ module iau_core
     .slot_valid              (slot_valid),
     .slot_filling            (slot_filling),
     .slot_dirty              (slot_dirty),
+    .slot_parked             (slot_parked),
     .hold_read_onehot        (hold_read_onehot),
     .hold_read_mask          (hold_read_mask),
     .victim_exclude_group    (victim_exclude_group),
+    .group_hit_valid         (group_hit_valid),
+    .group_hit_slot          (group_hit_slot),
     .victim_exclude_line     (line_slot_mask),
     .victim_found            (victim_found),
     .victim_slot             (victim_slot),
@@ -239,14 +243,9 @@ module iau_core
     .tag_read_line           (tag_read_line),
     .allocate                (allocate),
     .allocate_line           (allocate_line),
-    .use_increment           (use_increment),
-    .use_decrement           (result_pass_valid & result_last_on_slot & ~result_empty),
-    .use_decrement_slot      (result_slot),
-    .parked_increment        (parked_increment),
-    .parked_decrement_decide (parked_decrement),
-    .parked_decrement_replay (replay_parked_decrement),
+    .slot_busy               (slot_busy),
     .hold_set_valid          (hold_set_valid),
-    .hold_set_onehot         (hold_set_onehot),
+    .hold_set_slot           (hold_set_slot),
     .hold_set_mask           (hold_set_mask),
     .hold_release_valid      (hold_release_valid),
     .hold_release_slot       (hold_release_slot),
@@ -286,6 +285,7 @@ module iau_core
     .lookup_onehot        (lookup_onehot),
     .lookup_valid         (lookup_valid),
     .slot_filling         (slot_filling),
+    .slot_parked          (slot_parked),
     .hold_read_onehot     (hold_read_onehot),
     .hold_read_mask       (hold_read_mask),
     .victim_found         (victim_found),
@@ -294,6 +294,8 @@ module iau_core
     .victim_dirty         (victim_dirty),
     .victim_line          (tag_read_line),
     .victim_exclude_group (victim_exclude_group),
+    .group_hit_valid      (group_hit_valid),
+    .group_hit_slot       (group_hit_slot),
     .allocate             (allocate),
     .allocate_line        (allocate_line),
     .job_space            (job_space),
@@ -302,12 +304,12 @@ module iau_core
     .job_line             (job_line),
     .job_old_line         (job_old_line),
     .job_writeback        (job_writeback),
-    .use_increment        (use_increment),
-    .parked_increment     (parked_increment),
-    .parked_decrement     (parked_decrement),
+    .assembly_slots       (assembly_slots),
+    .walk_busy            (walk_busy),
     .hold_set_valid       (hold_set_valid),
-    .hold_set_onehot      (hold_set_onehot),
+    .hold_set_slot        (hold_set_slot),
     .hold_set_mask        (hold_set_mask),
+    .hold_release_valid   (hold_release_valid),
     .cl_read_want         (cl_read_want),
     .cl_read_slot         (cl_read_slot),
     .cl_load_valid        (cl_load_valid),
@@ -382,7 +384,8 @@ module iau_core
 
   // ISSUE
   iau_issue #(
-    .ALU_LANES (ALU_LANES)
+    .ALU_LANES (ALU_LANES),
+    .WORKING   (WORKING)
   ) u_issue (
     .clk                     (clk),
     .rst_n                   (rst_n),
@@ -403,7 +406,7 @@ module iau_core
     .direct_line_slot        (decided_line_slot),
     .direct_done             (direct_done),
     .replay_valid            (replay_valid),
-    .replay_ready            (replay_ready),
+    .replay_ready            (replay_ready & ~walk_busy),
     .replay_tag              (replay_tag),
     .replay_op               (replay_op),
     .replay_status           (replay_status),
@@ -451,10 +454,10 @@ module iau_core
     .result_slot             (result_slot),
     .result_first            (result_first),
     .result_last             (result_last),
-    .result_last_on_slot     (result_last_on_slot),
     .result_empty            (result_empty),
     .result_tag              (result_tag),
     .result_status           (result_status),
+    .pass_slot_mask          (pass_slot_mask),
     .busy                    (issue_busy)
   );
 
@@ -500,7 +503,8 @@ module iau_core
 
   // LINE BUFFER
   iau_linebuf #(
-    .ALU_LANES (ALU_LANES)
+    .ALU_LANES (ALU_LANES),
+    .WORKING   (WORKING)
   ) u_linebuf (
     .clk                   (clk),
     .rst_n                 (rst_n),

@@ -2,7 +2,8 @@
 module iau_issue
   import iau_pkg::*;
 #(
-  parameter int ALU_LANES = 16
+  parameter int ALU_LANES = 16,
+  parameter int WORKING = 4
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -45,9 +46,9 @@ module iau_issue
   output logic                                hold_intake,
 
   // WORKING LINES
-  input  logic [WORKING_LINES-1:0]            line_valid,
-  input  logic [WORKING_LINES-1:0][SLOT_BITS-1:0] line_slot,
-  input  logic [WORKING_LINES-1:0]            line_ready,
+  input  logic [WORKING-1:0]            line_valid,
+  input  logic [WORKING-1:0][SLOT_BITS-1:0] line_slot,
+  input  logic [WORKING-1:0]            line_ready,
   input  logic [3:0]                          cl_load_valid,
   input  logic [3:0][SLOT_BITS-1:0]           cl_load_slot,
   input  logic                                cl_read_want,
@@ -83,10 +84,10 @@ module iau_issue
   output logic [SLOT_BITS-1:0]                result_slot,
   output logic                                result_first,
   output logic                                result_last,
-  output logic                                result_last_on_slot,
   output logic                                result_empty,
   output logic [7:0]                          result_tag,
   output logic [2*LANES-1:0]                  result_status,
+  output logic [SLOTS-1:0]                    pass_slot_mask,
 
   output logic                                busy
 );
@@ -145,14 +146,12 @@ module iau_issue
   logic [LANES-1:0]                 remaining_now;
   logic [SLOT_BITS-1:0]             slot_now;
   logic                             empty_now;
-  logic [WORKING_LINES-1:0]         line_match;
+  logic [WORKING-1:0]         line_match;
   logic [1:0]                       line_now;
   logic                             line_ok;
   logic                             issue;
   logic [LANES-1:0]                 remaining_after;
   logic                             last_now;
-  logic [LANES-1:0]                 on_slot;
-  logic                             last_on_slot;
 
   always_comb begin
     if (active) begin
@@ -174,7 +173,7 @@ module iau_issue
 
   always_comb begin
     line_now = 2'd0;
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       line_match[w] = line_valid[w] & line_ready[w] & (line_slot[w] == slot_now);
       if (line_match[w]) begin
         line_now = 2'(w);
@@ -188,15 +187,31 @@ module iau_issue
   assign remaining_after = remaining_now & ~select_now;
   assign last_now = active ? next_last : (source_replay ? replay_single : direct_single);
 
+
+  // DIRECT BEAT DONE
+  // The same condition as issue & last_now for a direct beat, with the working-line compares done
+  // on each slot source apart, because it reaches cl_take and the front end.
+  logic [WORKING-1:0] next_match;
+  logic [WORKING-1:0] direct_match;
+  logic [LANES-1:0]   direct_ok;
+
   always_comb begin
+    for (int w = 0; w < WORKING; w++) begin
+      next_match[w] = line_valid[w] & line_ready[w] & (line_slot[w] == next_slot);
+      direct_match[w] = line_valid[w] & line_ready[w] & (line_slot[w] == direct_first_slot);
+    end
     for (int k = 0; k < LANES; k++) begin
-      on_slot[k] = (source_slot[k] == slot_now);
+      direct_ok[k] = (direct_status[2*k +: 2] == ST_OK);
     end
   end
 
-  assign last_on_slot = ~|(remaining_after & on_slot);
+  assign direct_done = active ? (~active_replay & next_last & (|next_match)) : (direct_valid & direct_single & credit_ok & (~|direct_ok | (|direct_match)));
 
-  assign direct_done = issue & last_now & ~source_replay;
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      direct_done_matches_issue: assert (direct_done == (issue & last_now & ~source_replay));
+    end
+  end
   assign replay_done = issue & last_now & source_replay;
   assign replay_start = issue & ~active & source_replay;
   assign credit_take = issue & ~active;
@@ -303,14 +318,12 @@ module iau_issue
   logic [SLOT_BITS-1:0] ex1_slot;
   logic                 ex1_first;
   logic                 ex1_last;
-  logic                 ex1_last_on_slot;
   logic                 ex1_empty;
   logic [7:0]           ex1_tag;
   logic [2*LANES-1:0]   ex1_status;
   logic [SLOT_BITS-1:0] ex2_slot;
   logic                 ex2_first;
   logic                 ex2_last;
-  logic                 ex2_last_on_slot;
   logic                 ex2_empty;
   logic [7:0]           ex2_tag;
   logic [2*LANES-1:0]   ex2_status;
@@ -333,7 +346,6 @@ module iau_issue
       ex1_slot <= slot_now;
       ex1_first <= ~active;
       ex1_last <= last_now;
-      ex1_last_on_slot <= last_on_slot;
       ex1_empty <= empty_now;
       ex1_tag <= source_tag;
       ex1_status <= source_status;
@@ -343,7 +355,6 @@ module iau_issue
       ex2_slot <= ex1_slot;
       ex2_first <= ex1_first;
       ex2_last <= ex1_last;
-      ex2_last_on_slot <= ex1_last_on_slot;
       ex2_empty <= ex1_empty;
       ex2_tag <= ex1_tag;
       ex2_status <= ex1_status;
@@ -353,11 +364,18 @@ module iau_issue
       result_slot <= ex2_slot;
       result_first <= ex2_first;
       result_last <= ex2_last;
-      result_last_on_slot <= ex2_last_on_slot;
       result_empty <= ex2_empty;
       result_tag <= ex2_tag;
       result_status <= ex2_status;
     end
+  end
+
+  // SLOTS IN THE PASS PIPELINE
+  always_comb begin
+    pass_slot_mask = '0;
+    pass_slot_mask[ex1_slot] = ex1_valid;
+    pass_slot_mask[ex2_slot] = pass_slot_mask[ex2_slot] | ex2_valid;
+    pass_slot_mask[result_slot] = pass_slot_mask[result_slot] | result_valid;
   end
 
   // FORWARDING
@@ -372,11 +390,11 @@ module iau_issue
   logic             now_missing;
 
   function automatic logic held_in_line(input logic [SLOT_BITS-1:0] slot,
-                                        input logic [WORKING_LINES-1:0] valid,
-                                        input logic [WORKING_LINES-1:0][SLOT_BITS-1:0] slots);
+                                        input logic [WORKING-1:0] valid,
+                                        input logic [WORKING-1:0][SLOT_BITS-1:0] slots);
     logic found;
     found = 1'b0;
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       if (valid[w] && slots[w] == slot) begin
         found = 1'b1;
       end

@@ -203,9 +203,20 @@ module iau_l2if
       l2_req_id <= request_slot;
       l2_req_line <= queue_line[queue_head];
     end
-    if (request_state == REQUEST_WAIT && l2_read_capture) begin
-      l2_req_data <= read_data;
-    end
+  end
+
+  // WRITE-BACK DATA
+  logic data_clk;
+
+  iau_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      ((request_state == REQUEST_WAIT) & l2_read_capture),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    l2_req_data <= read_data;
   end
 
   // OUTSTANDING FILLS
@@ -300,12 +311,30 @@ module iau_l2if
       l2_fill_credit <= (credit_pending != 2'd0);
       credit_pending <= credit_pending + credit_events - {1'b0, credit_pending != 2'd0};
     end
-    for (int e = 0; e < 2; e++) begin
-      if (l2_fill_valid && buffer_in == 1'(e)) begin
-        buffer_slot[e] <= l2_fill_id;
-        buffer_data[e] <= l2_fill_data;
-      end
+  end
+
+  // FILL BUFFER DATA
+  // Each entry has its own gate, which opens exactly when a fill lands in it.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    iau_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (l2_fill_valid & (buffer_in == 1'(e))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    logic [SLOT_BITS-1:0] slot;
+    logic [LINE_BITS-1:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      slot <= l2_fill_id;
+      data <= l2_fill_data;
     end
+
+    assign buffer_slot[e] = slot;
+    assign buffer_data[e] = data;
   end
 
   assign idle = (request_state == REQUEST_IDLE) & (queue_count == 3'd0) & ~l2_req_valid & ~|buffer_valid;

@@ -99,29 +99,25 @@ module iau_lane
   );
 
   // DATA REGISTERS
+  // They load on every cycle of the group clock and are read only behind their valid bits, so
+  // they need no enable.
   always_ff @(posedge data_clk) begin
-    if (issue_valid) begin
-      ex1_op <= issue_op;
-      ex1_operand <= issue_operand;
-      ex1_compare <= issue_compare;
-      ex1_dword <= issue_dword;
-      ex1_index <= issue_index;
-    end
-    if (ex1_valid) begin
-      ex2_op <= ex1_op;
-      ex2_operand <= ex1_operand;
-      ex2_compare <= ex1_compare;
-      ex2_dword <= ex1_dword;
-      ex2_index <= ex1_index;
-      ex2_value <= ex1_value;
-      ex2_forward <= match_ex2;
-    end
-    if (ex2_valid) begin
-      result_dword <= ex2_dword;
-      result_index <= ex2_index;
-      result_old <= old_value;
-      result_new <= new_value;
-    end
+    ex1_op <= issue_op;
+    ex1_operand <= issue_operand;
+    ex1_compare <= issue_compare;
+    ex1_dword <= issue_dword;
+    ex1_index <= issue_index;
+    ex2_op <= ex1_op;
+    ex2_operand <= ex1_operand;
+    ex2_compare <= ex1_compare;
+    ex2_dword <= ex1_dword;
+    ex2_index <= ex1_index;
+    ex2_value <= ex1_value;
+    ex2_forward <= match_ex2;
+    result_dword <= ex2_dword;
+    result_index <= ex2_index;
+    result_old <= old_value;
+    result_new <= new_value;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 module iau_linebuf
   import iau_pkg::*;
 #(
-  parameter int ALU_LANES = 16
+  parameter int ALU_LANES = 16,
+  parameter int WORKING = 4
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
@@ -25,9 +26,9 @@ module iau_linebuf
   input  logic [1:0]                              ex2_line,
 
   // WORKING LINE TABLE
-  output logic [WORKING_LINES-1:0]                line_valid,
-  output logic [WORKING_LINES-1:0][SLOT_BITS-1:0] line_slot,
-  output logic [WORKING_LINES-1:0]                line_ready,
+  output logic [WORKING-1:0]                line_valid,
+  output logic [WORKING-1:0][SLOT_BITS-1:0] line_slot,
+  output logic [WORKING-1:0]                line_ready,
   output logic [SLOTS-1:0]                        line_slot_mask,
 
   // EX1 READ
@@ -80,17 +81,17 @@ module iau_linebuf
   localparam logic [1:0] KIND_L2_READ = 2'd3;
 
   // WORKING LINE TABLE
-  logic [WORKING_LINES-1:0] line_loaded;
-  logic [WORKING_LINES-1:0] line_capture;
-  logic [WORKING_LINES-1:0] line_dirty;
-  logic [WORKING_LINES-1:0] line_writeback_pending;
-  logic [WORKING_LINES-1:0][LINE_BITS-1:0] line_data;
+  logic [WORKING-1:0] line_loaded;
+  logic [WORKING-1:0] line_capture;
+  logic [WORKING-1:0] line_dirty;
+  logic [WORKING-1:0] line_writeback_pending;
+  logic [WORKING-1:0][LINE_BITS-1:0] line_data;
 
   assign line_ready = line_loaded | line_capture;
 
   always_comb begin
     line_slot_mask = '0;
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       if (line_valid[w]) begin
         line_slot_mask[line_slot[w]] = 1'b1;
       end
@@ -100,14 +101,14 @@ module iau_linebuf
   // WORKING LINE AVAILABILITY
   // A line is held hard while it loads, is dirty or being written back, or has a pass in flight
   // or about to issue. It is held soft while a beat that waits to issue uses its slot.
-  logic [WORKING_LINES-1:0] pass_busy;
-  logic [WORKING_LINES-1:0] held_hard;
-  logic [WORKING_LINES-1:0] held_soft;
-  logic [WORKING_LINES-1:0] free_strict;
-  logic [WORKING_LINES-1:0] free_relaxed;
+  logic [WORKING-1:0] pass_busy;
+  logic [WORKING-1:0] held_hard;
+  logic [WORKING-1:0] held_soft;
+  logic [WORKING-1:0] free_strict;
+  logic [WORKING-1:0] free_relaxed;
 
   always_comb begin
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       pass_busy[w] = (ex1_valid & (ex1_line == 2'(w))) | (ex2_valid & (ex2_line == 2'(w))) | (result_pass_valid & (result_line == 2'(w)));
       held_hard[w] = ~line_loaded[w] | line_dirty[w] | line_writeback_pending[w] | pass_busy[w] | (issue_pin_valid & (line_slot[w] == issue_pin_slot));
       held_soft[w] = pin_mask[line_slot[w]];
@@ -116,17 +117,17 @@ module iau_linebuf
     end
   end
 
-  function automatic logic [WORKING_LINES-1:0] pick_line(input logic [WORKING_LINES-1:0] free,
-                                                         input logic [WORKING_LINES-1:0] empty);
-    logic [WORKING_LINES-1:0] choice;
+  function automatic logic [WORKING-1:0] pick_line(input logic [WORKING-1:0] free,
+                                                         input logic [WORKING-1:0] empty);
+    logic [WORKING-1:0] choice;
     choice = '0;
-    for (int w = WORKING_LINES - 1; w >= 0; w--) begin
+    for (int w = WORKING - 1; w >= 0; w--) begin
       if (free[w]) begin
         choice = '0;
         choice[w] = 1'b1;
       end
     end
-    for (int w = WORKING_LINES - 1; w >= 0; w--) begin
+    for (int w = WORKING - 1; w >= 0; w--) begin
       if (empty[w]) begin
         choice = '0;
         choice[w] = 1'b1;
@@ -136,11 +137,11 @@ module iau_linebuf
   endfunction
 
   function automatic logic slot_in_line(input logic [SLOT_BITS-1:0] slot,
-                                        input logic [WORKING_LINES-1:0] valid,
-                                        input logic [WORKING_LINES-1:0][SLOT_BITS-1:0] slots);
+                                        input logic [WORKING-1:0] valid,
+                                        input logic [WORKING-1:0][SLOT_BITS-1:0] slots);
     logic found;
     found = 1'b0;
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       if (valid[w] && slots[w] == slot) begin
         found = 1'b1;
       end
@@ -160,7 +161,7 @@ module iau_linebuf
   // LINE READ FROM CL
   // It drives the macro pins from CL logic and defers the request held in the port register,
   // unless that request has waited more than 4 cycles.
-  logic [WORKING_LINES-1:0] cl_choice;
+  logic [WORKING-1:0] cl_choice;
   logic                     cl_read;
   logic                     port_free;
   logic                     port_done;
@@ -171,14 +172,14 @@ module iau_linebuf
   assign port_done = port_valid & ~cl_read;
 
   // REQUESTS
-  logic [WORKING_LINES-1:0] load_choice;
+  logic [WORKING-1:0] load_choice;
   logic                     load_ok;
-  logic [WORKING_LINES-1:0] writeback_candidate;
-  logic [WORKING_LINES-1:0] writeback_choice;
+  logic [WORKING-1:0] writeback_candidate;
+  logic [WORKING-1:0] writeback_choice;
   logic                     writeback_request;
 
   always_comb begin
-    logic [WORKING_LINES-1:0] free;
+    logic [WORKING-1:0] free;
     free = load_urgent ? free_relaxed : free_strict;
     if (cl_read) begin
       free = free & ~cl_choice;
@@ -190,10 +191,10 @@ module iau_linebuf
 
   always_comb begin
     writeback_choice = '0;
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       writeback_candidate[w] = line_valid[w] & line_loaded[w] & line_dirty[w] & ~line_writeback_pending[w] & ~pass_busy[w] & ~(issue_pin_valid & (line_slot[w] == issue_pin_slot));
     end
-    for (int w = WORKING_LINES - 1; w >= 0; w--) begin
+    for (int w = WORKING - 1; w >= 0; w--) begin
       if (writeback_candidate[w]) begin
         writeback_choice = '0;
         writeback_choice[w] = 1'b1;
@@ -221,9 +222,10 @@ module iau_linebuf
   assign writeback_aged = writeback_request & (writeback_wait > 3'd4);
   assign l2_aged = l2_read_request & (l2_wait > 3'd4);
 
+  logic fill_first;
+  logic writeback_first;
+
   always_comb begin
-    logic fill_first;
-    logic writeback_first;
     fill_first = fill_request & (~writeback_request | (fill_wait >= writeback_wait)) & (~l2_read_request | (fill_wait >= l2_wait));
     writeback_first = writeback_request & ~fill_first & (~l2_read_request | (writeback_wait >= l2_wait));
     grant_load = 1'b0;
@@ -260,7 +262,7 @@ module iau_linebuf
     load_index = 2'd0;
     cl_index = 2'd0;
     writeback_index = 2'd0;
-    for (int w = 0; w < WORKING_LINES; w++) begin
+    for (int w = 0; w < WORKING; w++) begin
       if (load_choice[w]) begin
         load_index = 2'(w);
       end
@@ -350,7 +352,7 @@ module iau_linebuf
       l2_read_capture <= port_done & (port_kind == KIND_L2_READ);
 
       // WORKING LINES
-      for (int w = 0; w < WORKING_LINES; w++) begin
+      for (int w = 0; w < WORKING; w++) begin
         if (line_capture[w]) begin
           line_capture[w] <= 1'b0;
           line_loaded[w] <= 1'b1;
@@ -395,18 +397,23 @@ module iau_linebuf
 
   iau_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (fill_request | writeback_request),
+    .enable      (port_free & (fill_request | writeback_request)),
     .test_enable (scan_en),
     .gclk        (port_data_clk)
   );
 
+  logic [LINE_BITS-1:0] port_data_n;
+
+  // The data follow the class that would win the port, so the grant itself stays off this path.
   always_ff @(posedge port_data_clk) begin
-    if (grant_fill) begin
-      port_data <= fill_data;
-    end else if (grant_writeback) begin
-      port_data <= line_data[writeback_index];
+    if (fill_first) begin
+      port_data_n <= ~fill_data;
+    end else begin
+      port_data_n <= ~line_data[writeback_index];
     end
   end
+
+  assign port_data = ~port_data_n;
 
   // LINE MACROS
   logic                 macro_enable;
@@ -449,7 +456,7 @@ module iau_linebuf
   end
 
   // WORKING LINE DATA
-  for (genvar w = 0; w < WORKING_LINES; w++) begin : g_line
+  for (genvar w = 0; w < WORKING; w++) begin : g_line
     logic line_clk;
     logic merge_here;
 
@@ -462,19 +469,19 @@ module iau_linebuf
       .gclk        (line_clk)
     );
 
-    logic [LINE_BITS-1:0] data;
+    logic [LINE_BITS-1:0] data_n;
 
     always_ff @(posedge line_clk) begin
       for (int d = 0; d < DWORDS; d++) begin
         if (line_capture[w]) begin
-          data[32*d +: 32] <= read_data[32*d +: 32];
+          data_n[32*d +: 32] <= ~read_data[32*d +: 32];
         end else if (merge_here && merge_hit[d]) begin
-          data[32*d +: 32] <= merge_value[d];
+          data_n[32*d +: 32] <= ~merge_value[d];
         end
       end
     end
 
-    assign line_data[w] = data;
+    assign line_data[w] = ~data_n;
   end
 
   // EX1 reads the line as the merge of pass p-2 will leave it, so a dword written two passes
@@ -484,7 +491,12 @@ module iau_linebuf
       if (forward_result_same && merge_hit[d]) begin
         ex1_data[32*d +: 32] = merge_value[d];
       end else begin
-        ex1_data[32*d +: 32] = line_data[ex1_line][32*d +: 32];
+        ex1_data[32*d +: 32] = line_data[0][32*d +: 32];
+        for (int w = 1; w < WORKING; w++) begin
+          if (ex1_line == 2'(w)) begin
+            ex1_data[32*d +: 32] = line_data[w][32*d +: 32];
+          end
+        end
       end
     end
   end

@@ -19,13 +19,16 @@ module iau_linetags
   output logic [SLOTS-1:0]                    slot_valid,
   output logic [SLOTS-1:0]                    slot_filling,
   output logic [SLOTS-1:0]                    slot_dirty,
+  output logic [SLOTS-1:0]                    slot_parked,
 
-  // HOLD READ IN CL
-  input  logic [3:0][SLOTS-1:0]               hold_read_onehot,
-  output logic [3:0][DWORDS-1:0]              hold_read_mask,
+  // HOLD READ
+  input  logic [SLOTS-1:0]                    hold_read_onehot,
+  output logic [DWORDS-1:0]                   hold_read_mask,
 
   // VICTIM CHOICE
   input  logic [SLOTS-1:0]                    victim_exclude_group,
+  input  logic [3:0]                          group_hit_valid,
+  input  logic [3:0][SLOT_BITS-1:0]           group_hit_slot,
   input  logic [SLOTS-1:0]                    victim_exclude_line,
   output logic                                victim_found,
   output logic [SLOT_BITS-1:0]                victim_slot,
@@ -39,15 +42,10 @@ module iau_linetags
   // ALLOCATION AND COUNTS
   input  logic                                allocate,
   input  logic [LINE_ADDR_BITS-1:0]           allocate_line,
-  input  logic [SLOTS-1:0]                    use_increment,
-  input  logic                                use_decrement,
-  input  logic [SLOT_BITS-1:0]                use_decrement_slot,
-  input  logic [SLOTS-1:0]                    parked_increment,
-  input  logic [SLOTS-1:0]                    parked_decrement_decide,
-  input  logic [SLOTS-1:0]                    parked_decrement_replay,
-  input  logic [3:0]                          hold_set_valid,
-  input  logic [3:0][SLOTS-1:0]               hold_set_onehot,
-  input  logic [3:0][DWORDS-1:0]              hold_set_mask,
+  input  logic [SLOTS-1:0]                    slot_busy,      // slots of beats after CL and before their merge
+  input  logic                                hold_set_valid,
+  input  logic [SLOT_BITS-1:0]                hold_set_slot,
+  input  logic [DWORDS-1:0]                   hold_set_mask,
   input  logic                                hold_release_valid,
   input  logic [SLOT_BITS-1:0]                hold_release_slot,
   input  logic [DWORDS-1:0]                   hold_release_mask,
@@ -68,10 +66,9 @@ module iau_linetags
 
   logic [SLOTS-1:0][1:0]                state;
   logic [SLOTS-1:0]                     dirty;
-  logic [SLOTS-1:0][7:0]                use_count;
   logic [SLOTS-1:0][7:0]                parked_count;
-  logic [SLOTS-1:0][LINE_ADDR_BITS-1:0] tag;
-  logic [SLOTS-1:0][DWORDS-1:0]         hold;
+  logic [SLOTS-1:0][LINE_ADDR_BITS-1:0] tag_n;
+  logic [SLOTS-1:0][DWORDS-1:0]         hold_n;
 
   // GATED CLOCK FOR TAGS AND HOLDS
   logic table_clk;
@@ -101,7 +98,7 @@ module iau_linetags
     for (int i = 0; i < 4; i++) begin
       lookup_slot[i] = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        lookup_onehot[i][s] = lookup_line_valid[i] & ~slot_invalid[s] & (tag[s] == lookup_line[i]);
+        lookup_onehot[i][s] = lookup_line_valid[i] & ~slot_invalid[s] & (~tag_n[s] == lookup_line[i]);
         if (lookup_onehot[i][s]) begin
           lookup_slot[i] = lookup_slot[i] | SLOT_BITS'(s);
         end
@@ -115,21 +112,18 @@ module iau_linetags
   // A mask counts only while its slot has parked beats. Bits left from an earlier park then never
   // stop a beat, however late the clear below gets its clock.
   logic [SLOTS-1:0] parked_any;
-  logic [SLOTS-1:0] use_zero;
-  logic [SLOTS-1:0] use_pending;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      hold_read_mask[i] = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (hold_read_onehot[i][s] && parked_any[s]) begin
-          hold_read_mask[i] = hold_read_mask[i] | hold[s];
-        end
+    hold_read_mask = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (hold_read_onehot[s] && parked_any[s]) begin
+        hold_read_mask = hold_read_mask | ~hold_n[s];
       end
     end
   end
 
-  assign tag_read_line = tag[tag_read_slot];
+  assign slot_parked = parked_any;
+  assign tag_read_line = ~tag_n[tag_read_slot];
 
   // VICTIM CHOICE
   // Two candidates are chosen from the registers a cycle ahead. In CL the first is taken unless the
@@ -146,15 +140,19 @@ module iau_linetags
   logic [1:0]            candidate_valid;
   logic [1:0]            candidate_dirty;
   logic [1:0][SLOT_BITS-1:0] candidate_slot;
-  logic [SLOTS-1:0]      allocated_last;
+  logic                  allocated_last;
+  logic [SLOT_BITS-1:0]  allocated_last_slot;
 
+  // The prefix OR is built in log depth, since a ripple over 64 slots misses the clock.
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] vector);
-    logic [SLOTS-1:0] seen;
-    seen[0] = 1'b0;
-    for (int s = 1; s < SLOTS; s++) begin
-      seen[s] = seen[s-1] | vector[s-1];
+    logic [SLOTS-1:0] prefix;
+    prefix = vector;
+    for (int distance = 1; distance < SLOTS; distance = distance * 2) begin
+      for (int s = SLOTS - 1; s >= distance; s--) begin
+        prefix[s] = prefix[s] | prefix[s-distance];
+      end
     end
-    return vector & ~seen;
+    return vector & ~{prefix[SLOTS-2:0], 1'b0};
   endfunction
 
   function automatic logic [SLOT_BITS-1:0] encode(input logic [SLOTS-1:0] onehot);
@@ -170,7 +168,7 @@ module iau_linetags
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      reusable[s] = slot_valid[s] & use_zero[s] & ~use_pending[s] & ~parked_any[s] & ~victim_exclude_group[s] & ~victim_exclude_line[s];
+      reusable[s] = slot_valid[s] & ~slot_busy[s] & ~parked_any[s] & ~victim_exclude_group[s] & ~victim_exclude_line[s];
     end
     invalid_first = lowest(slot_invalid);
     invalid_second = lowest(slot_invalid & ~invalid_first);
@@ -193,10 +191,10 @@ module iau_linetags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 2'b00;
-      allocated_last <= '0;
+      allocated_last <= 1'b0;
     end else begin
       candidate_valid <= pick_found;
-      allocated_last <= allocate ? victim_onehot : '0;
+      allocated_last <= allocate;
     end
     for (int c = 0; c < 2; c++) begin
       candidate_onehot[c] <= pick[c];
@@ -205,11 +203,21 @@ module iau_linetags
     end
   end
 
+  // The checks compare slot numbers, which is faster than the masks.
   logic [1:0] candidate_ok;
+
+  always_ff @(posedge clk) begin
+    allocated_last_slot <= victim_slot;
+  end
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      candidate_ok[c] = candidate_valid[c] & ~|(candidate_onehot[c] & (victim_exclude_group | allocated_last));
+      candidate_ok[c] = candidate_valid[c] & ~(allocated_last & (allocated_last_slot == candidate_slot[c]));
+      for (int i = 0; i < 4; i++) begin
+        if (group_hit_valid[i] && group_hit_slot[i] == candidate_slot[c]) begin
+          candidate_ok[c] = 1'b0;
+        end
+      end
     end
   end
 
@@ -240,51 +248,30 @@ module iau_linetags
     end
   end
 
-  // USE AND PARKED COUNTS
-  // The late increments and decrements only select among values worked out from the registers.
-  // The zero flags are kept in flops for victim choice and hold reads. A use increment lands one
-  // cycle after its group leaves CL, and victim choice skips its slots meanwhile.
-  logic [SLOTS-1:0] use_down;
+  // PARKED COUNTS
+  logic [SLOTS-1:0] parked_up;
+  logic [SLOTS-1:0] parked_down;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      use_down[s] = use_decrement & (use_decrement_slot == SLOT_BITS'(s));
+      parked_up[s] = hold_set_valid & (hold_set_slot == SLOT_BITS'(s));
+      parked_down[s] = hold_release_valid & (hold_release_slot == SLOT_BITS'(s));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n) begin
-        use_count[s] <= 8'd0;
-        use_zero[s] <= 1'b1;
-        use_pending[s] <= 1'b0;
         parked_count[s] <= 8'd0;
         parked_any[s] <= 1'b0;
       end else begin
-        use_pending[s] <= use_increment[s];
-        if (use_pending[s] && !use_down[s]) begin
-          use_count[s] <= use_count[s] + 8'd1;
-          use_zero[s] <= 1'b0;
-        end else if (!use_pending[s] && use_down[s]) begin
-          use_count[s] <= use_count[s] - 8'd1;
-          use_zero[s] <= (use_count[s] == 8'd1);
+        if (parked_up[s] && !parked_down[s]) begin
+          parked_count[s] <= parked_count[s] + 8'd1;
+          parked_any[s] <= 1'b1;
+        end else if (!parked_up[s] && parked_down[s]) begin
+          parked_count[s] <= parked_count[s] - 8'd1;
+          parked_any[s] <= (parked_count[s] != 8'd1);
         end
-        case ({parked_increment[s], parked_decrement_decide[s], parked_decrement_replay[s]})
-          3'b100: begin
-            parked_count[s] <= parked_count[s] + 8'd1;
-            parked_any[s] <= 1'b1;
-          end
-          3'b010, 3'b001, 3'b111: begin
-            parked_count[s] <= parked_count[s] - 8'd1;
-            parked_any[s] <= (parked_count[s] != 8'd1);
-          end
-          3'b011: begin
-            parked_count[s] <= parked_count[s] - 8'd2;
-            parked_any[s] <= (parked_count[s] != 8'd2);
-          end
-          default: begin
-          end
-        endcase
       end
     end
   end
@@ -293,40 +280,48 @@ module iau_linetags
   always_ff @(posedge table_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (allocate && victim_slot == SLOT_BITS'(s)) begin
-        tag[s] <= allocate_line;
+        tag_n[s] <= ~allocate_line;
       end
     end
   end
 
   // HOLD MASKS
-  // Old bits are dropped while the parked count reads zero, which keeps the count's adder out of
-  // the path and also serves as the reset. A replayed beat releases its own dwords unless two
-  // parked beats of the slot have held one dword, which the overlap flag records; such a slot
-  // keeps its mask until its parked count is zero.
-  logic [SLOTS-1:0][DWORDS-1:0] hold_set;
-  logic [SLOTS-1:0]             hold_overlap;
-  logic [SLOTS-1:0]             release_here;
+  // One slot is written per cycle, set or release, so the new bits come from vectors shared by
+  // all slots. Bits left from an earlier park are dropped when a set finds the parked count at
+  // zero. A replayed beat releases its own dwords unless two parked beats of the slot have held
+  // one dword, which the overlap flag records; such a slot keeps its mask until its parked count
+  // is zero. The overlap test reads the set slot through the hold read port.
+  logic [DWORDS-1:0] keep_vector;
+  logic [DWORDS-1:0] add_vector;
+  logic              set_overlap;
+  logic [SLOTS-1:0]  hold_overlap;
+
+  assign set_overlap = |(hold_read_mask & hold_set_mask);
 
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      hold_set[s] = '0;
-      for (int r = 0; r < 4; r++) begin
-        if (hold_set_valid[r] && hold_set_onehot[r][s]) begin
-          hold_set[s] = hold_set[s] | hold_set_mask[r];
-        end
-      end
-      release_here[s] = hold_release_valid & (hold_release_slot == SLOT_BITS'(s)) & ~hold_overlap[s];
+    if (hold_set_valid) begin
+      keep_vector = '1;
+      add_vector = hold_set_mask;
+    end else begin
+      keep_vector = ~hold_release_mask;
+      add_vector = '0;
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (!parked_any[s]) begin
-        hold[s] <= hold_set[s];
+      if (!rst_n) begin
         hold_overlap[s] <= 1'b0;
-      end else begin
-        hold[s] <= (hold[s] & ~(release_here[s] ? hold_release_mask : '0)) | hold_set[s];
-        hold_overlap[s] <= hold_overlap[s] | (|(hold[s] & hold_set[s]));
+      end else if (parked_up[s]) begin
+        hold_overlap[s] <= parked_any[s] & (hold_overlap[s] | set_overlap);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (parked_up[s] || (parked_down[s] && !hold_overlap[s])) begin
+        hold_n[s] <= ~((~hold_n[s] & keep_vector & {DWORDS{parked_any[s] | ~parked_up[s]}}) | add_vector);
       end
     end
   end

@@ -131,7 +131,8 @@ module iau_opqueue
     end
   end
 
-  assign can_enqueue = bank_has_room[enqueue_bank];
+  // Room in both banks, so that the answer comes from registers alone.
+  assign can_enqueue = bank_has_room[0] & bank_has_room[1];
 
   // SRAM CONTROL REGISTERS
   logic [1:0]      bank_enable;
@@ -235,7 +236,8 @@ module iau_opqueue
 
   assign read_entry = bank_data[capture_bank];
 
-  logic [LANES-1:0][LANES-1:0] read_same;
+  // Lane pair flags are kept for m < k only.
+  logic [PAIRS-1:0] replay_same_q;
 
   always_comb begin
     int pair;
@@ -243,30 +245,29 @@ module iau_opqueue
     for (int m = 0; m < LANES; m++) begin
       for (int k = 0; k < LANES; k++) begin
         if (k > m) begin
-          read_same[m][k] = read_entry[AT_SAME + pair];
+          replay_same[m][k] = replay_same_q[pair];
           pair = pair + 1;
         end else begin
-          read_same[m][k] = 1'b0;
+          replay_same[m][k] = 1'b0;
         end
       end
     end
   end
 
+  // The gate opens exactly on a capture, so the register needs no enable of its own.
   always_ff @(posedge replay_clk) begin
-    if (read_capture) begin
-      replay_slot <= read_entry[AT_SLOT +: LANES*SLOT_BITS];
-      replay_dword <= read_entry[AT_DWORD +: LANES*5];
-      replay_status <= read_entry[AT_STATUS +: 2*LANES];
-      replay_operand <= read_entry[AT_OPERAND +: 32*LANES];
-      replay_compare <= read_entry[AT_COMPARE +: 32*LANES];
-      replay_tag <= read_entry[AT_TAG +: 8];
-      replay_op <= read_entry[AT_OP +: 4];
-      replay_slot_mask <= read_entry[AT_SLOT_MASK +: SLOTS];
-      replay_same <= read_same;
-      replay_first_slot <= read_entry[AT_FIRST_SLOT +: SLOT_BITS];
-      replay_first_select <= read_entry[AT_FIRST_SELECT +: LANES];
-      replay_single <= read_entry[AT_SINGLE];
-    end
+    replay_slot <= read_entry[AT_SLOT +: LANES*SLOT_BITS];
+    replay_dword <= read_entry[AT_DWORD +: LANES*5];
+    replay_status <= read_entry[AT_STATUS +: 2*LANES];
+    replay_operand <= read_entry[AT_OPERAND +: 32*LANES];
+    replay_compare <= read_entry[AT_COMPARE +: 32*LANES];
+    replay_tag <= read_entry[AT_TAG +: 8];
+    replay_op <= read_entry[AT_OP +: 4];
+    replay_slot_mask <= read_entry[AT_SLOT_MASK +: SLOTS];
+    replay_same_q <= read_entry[AT_SAME +: PAIRS];
+    replay_first_slot <= read_entry[AT_FIRST_SLOT +: SLOT_BITS];
+    replay_first_select <= read_entry[AT_FIRST_SELECT +: LANES];
+    replay_single <= read_entry[AT_SINGLE];
   end
 
   // HOLD RELEASE
