@@ -319,14 +319,18 @@ A beat with no OK lane takes one empty pass. ``P`` is the number of passes.
 With ``ALU_LANES`` at 16 every pass can take all distinct dwords of its line.
 
 A beat is a hit beat when, at its decision, every OK lane's line is valid in
-the line buffer and no OK lane's dword waits behind a parked atomic. A hit
-beat on at most four lines answers at edge ``8 + (G - 1) + (P - 1)``, later
-only by the cycles in which it was held behind earlier beats: an earlier
-beat's groups or passes ahead of it, a replay of a parked beat, a FLUSH or
-MAP, a full L2 request queue, the line memory port, or a missing response
-credit. The unit works on four lines at a time, so a hit beat on more than
-four lines also waits, for each further line, until a line it has finished
-with is written back and the next is read on the single line memory port. A stream of
+the line buffer and no OK lane's dword waits behind a parked atomic. The unit
+works on ``W`` lines at a time, three when ``ALU_LANES`` is 8 and four when
+it is 16. A hit beat on at most ``W`` lines answers at edge
+``8 + (G - 1) + (P - 1)``, later only by the cycles in which it was held
+behind other work: an earlier beat's groups or passes ahead of it, a replay
+of a parked beat, the setting or release of a parked beat's holds (one cycle
+for each of its lines beyond the first), one cycle for each further line of
+a group whose line has parked atomics on other dwords, a FLUSH or MAP, a full
+op queue bank, a full L2 request queue, the line memory port, or a missing
+response credit. A hit beat on more than ``W`` lines also waits, for each
+further line, until a line it has finished with is written back and the next
+is read on the single line memory port. A stream of
 one-group, one-pass hit beats on at most four lines each therefore answers
 every beat at edge 8, and takes ``ALU_LANES`` atomics per cycle when
 ``ALU_LANES`` is 16.

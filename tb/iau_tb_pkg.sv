@@ -23,7 +23,7 @@ package iau_tb_pkg;
   localparam int RULE_EXACT = 2;   // exactly then, with nothing ahead of it
   localparam int HIT_LATENCY = 8;
   localparam int BUFFER_LINES = 64;
-  localparam int WORKING_LINES = 4;     // a hit beat on more lines also waits for the line memory port
+  localparam int WORKING_LINES = (iau_pkg::ALU_LANES_DEFAULT < 16) ? 3 : 4;  // a hit beat on more lines also waits for the line memory port
 
   // ADDRESSES (resource 0 has base 0, so its tile offset is the global tile)
   function automatic line_addr_t line_at(int tile, int index);
