@@ -43,6 +43,7 @@ module iau_xcheck_tb;
   logic          core_checked = 1'b0;
   logic          ring_checked = 1'b0;
   int            failures = 0;
+  int            waited;
 
   iau dut (.*);
 
@@ -107,15 +108,23 @@ module iau_xcheck_tb;
 
     // Sweep, then a FLUSH beat and a ring read of NODE_ID and of a table entry
     repeat (300) @(posedge clk);
-    wait (req_ready === 1'b1);
-    @(negedge clk);
-    req_valid = 1'b1;
-    req_op = 4'd11;
-    req_tag = 8'h42;
-    @(posedge clk);
-    while (req_ready !== 1'b1) @(posedge clk);
-    @(negedge clk);
-    req_valid = 1'b0;
+    waited = 0;
+    while (req_ready !== 1'b1 && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (req_ready !== 1'b1) begin
+      $display("XCHECK req_ready did not rise after the sweep");
+      failures++;
+    end else begin
+      @(negedge clk);
+      req_valid = 1'b1;
+      req_op = 4'd11;
+      req_tag = 8'h42;
+      @(posedge clk);
+      @(negedge clk);
+      req_valid = 1'b0;
+    end
     ring_frame({2'd1, 4'd5, 1'b0, 9'h1FF}, 16'h0000);
     repeat (20) @(posedge ring_clk);
     ring_frame({2'd1, 4'd5, 1'b0, 9'h002}, 16'h0000);
