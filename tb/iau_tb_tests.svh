@@ -389,6 +389,19 @@ task automatic directed_groups();
     end
   end
 
+  // lane 2 on row 1 and one higher lane on row 2 of bank 0
+  // Row 3 (word 12) is unmapped, so a lookup of the two rows ORed together turns lane 2 NONRESIDENT.
+  // The MAP empties the line buffer, so this comes after the exact-latency beats.
+  map_word(12, '0);
+  for (int lane = 3; lane < LANES; lane++) begin
+    iau_beat beat = new_beat(OP_ADD);
+    beat.set_lane(2, addr_at(512, 3, lane), 1);
+    beat.set_lane(lane, addr_at(1024, 3, lane), 1);
+    send(beat);
+  end
+  wait_idle();
+  map_word(12, '1);
+
   flush();
 endtask
 
@@ -816,6 +829,12 @@ task automatic test_ring();
   ring_check(REG_CNT_INDEX);
   ring_write(REG_CNT_INDEX, 16'(600 / 8 - 1));
   for (int index = 0; index < 4; index++) ring_check(REG_CNT_DATA);
+
+  // two whole counter words, one untouched since the sweep and one holding the group of tile 700
+  ring_write(REG_CNT_INDEX, 16'd16);
+  for (int index = 0; index < 16; index++) ring_check(REG_CNT_DATA);
+  ring_write(REG_CNT_INDEX, 16'd80);
+  for (int index = 0; index < 16; index++) ring_check(REG_CNT_DATA);
 
   // saturation at 255, then writes through the ring
   for (int round = 0; round < 20; round++) send(line_beat(OP_ADD, line_at(1030, round), 0));
