@@ -29,17 +29,25 @@ number draw      mutant
                  record
 ====== ========= ====================================================================
 
-What each needs:
+Two of them now fail the bench: 15, since ``test=ring`` reads whole counter
+words through CNT_DATA, including the untouched bytes beside an incremented
+one, and 23, since ``test=hits`` sends beats with lanes on two rows of one
+bank while the row that the two would OR to is unmapped. Both were shown in
+the bench's own Verilator build on copies of the RTL with the mutant patched
+in; sign-off's next mutant run is to confirm them.
 
-- 13: a ring read of every field of one entry after writes of distinct
-  values to the other fields, so that a wrong field decode shows.
-- 15: counter readout of tile groups whose counter byte holds bit 83 of its
-  word (byte 10) with that bit clear, after increments in the same word.
-- 23: a beat whose lanes fall in one bank on two rows with the lower lane on
-  the second row, checked for its group count.
-- 27: a line whose dirty bit is set through another slot number differing in
-  bit 3, then evicted, with the L2 image compared.
-- 92: a ring counter access offered while the core is busy with a MAP or a
-  FLUSH, so that the access is taken only when the request is held.
-- 99: a group held in RL while the core does not take it, for example
-  behind a full op queue bank, with the group's lanes checked.
+The other four change nothing that the ports can show, by reading of the
+mutated netlist, although sign-off's proof did not finish on them:
+
+- 13: the stuck case item is the lowest-priority arm of the field mux, so it
+  only changes the read of field 3 of an entry, an address that the ring
+  node answers itself with the error flag and never forwards to the core.
+- 27: the wrong compare marks slot 47 dirty whenever slot 39 is marked. A
+  valid clean slot always waits for its first pass, which marks it dirty
+  anyway, and its data are unchanged, so no write-back differs.
+- 92: the extra counter request happens only in the cycle after a ring reset
+  when the request has fallen and the access has not started. Doing or
+  dropping that write are both legal outcomes of a ring reset one cycle
+  earlier or later.
+- 99: the stuck ``cl_take`` sets the RL hold flag only in a cycle where no
+  group is valid, and the next group's arrival clears it at the same edge.
