@@ -43,8 +43,8 @@ covers it. Bench runs are named by their plusargs.
      - Two working lines cannot switch lines at full rate on a single-port
        line memory.
      - high
-     - Four working lines (see R2-5), loads ahead of the first EX1,
-       write-back in the first free port cycle.
+     - Three working lines at 8 ALU lanes and four at 16 (see R2-5), loads
+       ahead of the first EX1, write-back in the first free port cycle.
      - Bench ``test=workload`` (``atomics_per_cycle``)
    * - DR-5
      - Merge inside the same-dword loop adds to about 975 ps with OCV.
@@ -144,9 +144,10 @@ covers it. Bench runs are named by their plusargs.
      - Bench ``test=hold``
    * - R2-5
      - The line read for a pass reaches a working line a cycle after EX1,
-       and three working lines serve 6 of 7 cycles.
+       and three working lines serve 6 of 7 cycles of one-pass warps.
      - high
      - The first line's read address is driven from CL logic, so the line is
-       in its working line by EX1, and four working lines sustain one pass a
-       cycle.
-     - Bench ``test=workload`` (``atomics_per_cycle``, latency 8)
+       in its working line by EX1. At 16 ALU lanes four working lines sustain
+       one pass a cycle. At the chosen 8 lanes a line changes every four
+       passes, and three working lines do.
+     - Bench ``test=workload`` (``atomics_per_cycle``, latency 9 at 8 lanes)

@@ -116,24 +116,29 @@ Line tags and the decision
 
 The line buffer holds 64 lines, fully associative, with tags and state in
 flops. A slot is invalid, filling or valid, and a valid slot is clean or
-dirty. Each slot carries a use count of every beat, direct or parked, from
-its decision until its last pass on that line has merged, a parked count,
-and a 32-bit hold mask of the dwords that parked lanes wait on.
+dirty. Each slot carries a parked count and a 32-bit hold mask of the dwords
+that parked lanes wait on.
 
 RL reads the tags one cycle before CL acts on them. CL corrects the lookup of
 its group with the allocation made in the previous cycle: a line equal to the
 newly allocated one hits that slot, and a hit on the slot that was replaced
-becomes a miss. Line states, use counts and hold masks are read in CL from
-the flops, which already hold the previous cycle's changes. CL allocates one
-missing line per cycle. The victim is the lowest-numbered invalid slot, else
-the lowest-numbered valid slot with a use count and a parked count of 0 that
-no working line holds and that the group in CL does not hit. Slots hit by the
-beat's earlier groups carry a use count by then, so a beat never evicts a
-line that it uses. A dirty victim is written back ahead of the fill request.
+becomes a miss. Line states and hold masks are read in CL from the flops,
+which already hold the previous cycle's changes. CL allocates one missing
+line per cycle. The victim is the lowest-numbered invalid slot, else the
+lowest-numbered valid slot with a parked count of 0 that is not busy. A slot
+is busy while the group in CL or an earlier group of its beat hits it, while
+the decided beat or the replay register names it, while a pass on it is in
+EX1, EX2 or RS, and while a working line holds it. This mask takes the place
+of the plan's use counts at a fraction of their cost, and a beat never evicts
+a line that it or a beat in flight uses. A dirty victim is written back ahead
+of the fill request.
 
 A beat parks when one of its lines is missing or filling, or when one of its
-lanes touches a held dword. Its lanes then set their holds, and the parked
-count of each of its slots goes up. Beats that touch no held dword may
+lanes touches a held dword. Its lanes then set their holds, one line at its
+decision and each further line in the cycles after, during which CL waits, so
+the masks need a single write port. Likewise a group spends one more cycle in
+CL for each further line whose slot has parked beats, to read that line's
+mask through the single read port. Beats that touch no held dword may
 overtake parked beats, since atomics are ordered per dword.
 
 Op queue and replay
@@ -148,8 +153,10 @@ beat. The head beat is read ahead into a replay register and replays when all
 its lines are valid. It takes the issue stage in a cycle that no direct beat
 needs. If it has been ready for 16 cycles the intake stops taking beats until
 it has issued, so that a ready parked beat issues within 24 cycles however
-dense the hit traffic. When a replayed beat issues, the parked count of each
-of its slots goes down, and a slot whose count reaches 0 clears its holds.
+dense the hit traffic. When a replayed beat issues, its lines are walked one
+a cycle: the parked count of each goes down and the beat's own dwords are
+released. A dword that two parked beats of one slot hold stays held until
+the later one replays.
 
 Passes, working lines and the ALU lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,19 +166,20 @@ issue stage forms the passes of a beat with the rule of ``interface.rst`` and
 issues them on consecutive cycles.
 
 The four line macros act as one single-port memory of 64 lines of 1,024 bits
-and take one line access a cycle, so EX works on four working lines in flops.
-A working line is taken when it is empty, clean and idle, or dirty and
-already written back. A dirty working line is written back in the first free
-port cycle after its last merge. Working-line loads have the port first; fill
-writes, write-backs, victim reads and flush reads follow oldest first, and a
-request that has waited four cycles goes ahead of loads.
+and take one line access a cycle, so EX works on working lines in flops:
+three at 8 ALU lanes and four at 16. A working line is taken when it is
+empty, clean and idle, or dirty and already written back. A dirty working
+line is written back in the first free port cycle after its last merge.
+Working-line loads have the port first; fill writes, write-backs, victim
+reads and flush reads follow oldest first, and a request that has waited
+four cycles goes ahead of loads.
 
-Four working lines are needed for two-beat warps that rotate over lines at
-one pass a cycle. Each line change costs one read and one write-back of the
-single port, so the port is busy every cycle. A line is read two cycles
-before its first EX1 and written back two cycles after its last merge, so it
-occupies a working line for about seven cycles, while a new line arrives
-every two cycles.
+Each line change costs one read and one write-back of the single port. At 16
+lanes a two-beat warp changes line every two passes, so the port is busy
+every cycle, and a line occupies a working line for about seven cycles while
+a new one arrives every two: four working lines are needed. At 8 lanes a
+warp takes four passes, the port is busy half the time, and three working
+lines suffice.
 
 A same-dword successor takes its old value by forwarding. EX1 reads the view
 of the working line that includes the merge of pass p-2 under way, and
@@ -230,8 +238,18 @@ Sizing
 ``ALU_LANES`` is the sizing parameter. A beat has 16 lanes, so a value above
 16 adds lanes that no beat can fill, and a value that does not divide 16
 leaves lanes idle in every second pass. The supported values are therefore 8
-and 16, chosen after the first synthesis to come nearest 85,000 cells as
-placed.
+and 16, and lane *k* of a beat is served by ALU lane ``k % ALU_LANES``, so
+that eight lanes need no compaction network. The first synthesis gave 191,436
+cells at 16 and 174,655 at 8 (``runs/first_synthesis.rst``), so the block is
+built with 8, the value nearest 85,000. At 8 lanes a 16-lane beat takes two
+passes, and the intake paces beats so that a stream of them does not queue:
+the workload then gives 8 atomics a cycle at a latency of 9.
+
+The cell count stays above the planned 85,000 after two rounds of area work
+(see ``runs/``), because ASAP7's flip-flops have a QN output only, so each
+register costs an inverter unless it stores its complement, and because the
+line tags, the hold masks and the copies of a beat's operands in flight are
+larger than the plan estimated.
 
 Rules settled by the protocol models
 ------------------------------------
