@@ -58,9 +58,11 @@ module iau_collide
   output logic [SLOTS-1:0]                    assembly_slots,
   output logic                                walk_busy,
   output logic                                hold_set_valid,
+  output logic                                hold_set_confirm,
   output logic [SLOT_BITS-1:0]                hold_set_slot,
   output logic [DWORDS-1:0]                   hold_set_mask,
   input  logic                                hold_release_valid,
+  input  logic                                hold_release_next,
 
   // LINE READS AND PINS
   output logic                                cl_read_want,
@@ -71,7 +73,8 @@ module iau_collide
 
   // OP QUEUE
   input  logic                                queue_can_enqueue,
-  output logic                                queue_enqueue,
+  output logic                                queue_write,      // possible park, entry written ahead
+  output logic                                queue_enqueue,    // park confirmed a cycle after the decision
 
   // DECIDED BEAT
   input  logic                                direct_done,
@@ -294,7 +297,7 @@ module iau_collide
   logic [1:0]       hold_index;
   logic [3:0]       hold_index_onehot;
   logic             hold_more;
-  logic             line_held;
+  logic [DWORDS-1:0] line_held_bits;
   logic [SLOTS-1:0] walk_onehot;
 
   always_comb begin
@@ -312,7 +315,7 @@ module iau_collide
   end
 
   assign hold_more = |(hold_pending & ~hold_index_onehot);
-  assign line_held = (|hold_pending) & (|(hold_read_mask & cl_dword_mask[hold_index]));
+  assign line_held_bits = (|hold_pending) ? (hold_read_mask & cl_dword_mask[hold_index]) : '0;
   assign hold_read_onehot = walk_busy ? walk_onehot : cl_onehot[hold_index];
 
   // CL: PARK DECISION
@@ -336,8 +339,33 @@ module iau_collide
     end
   end
 
-  assign group_park = (|line_filling) | held_seen | line_held;
-  assign beat_park = assembly_park | group_park;
+  // The hold read of this cycle counts a cycle later, through held_late, so the park decision of
+  // a beat is complete only in the cycle after it leaves CL. Until then the op queue and the hold
+  // set of the decision are only prepared, and are confirmed by decided_parked.
+  logic [3:0]        held_bits;        // held dwords seen, by quarter of the line
+  logic              held_late;
+  logic              held_to_group;
+  logic              held_to_assembly;
+  logic              held_to_decided;
+  logic              held_seen_now;
+  logic              assembly_park_now;
+  logic              decided_park_base;
+  logic              park_possible;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      held_bits[q] <= |line_held_bits[8*q +: 8];
+    end
+  end
+
+  assign held_late = |held_bits;
+  assign held_seen_now = held_seen | (held_to_group & held_late);
+  assign assembly_park_now = assembly_park | (held_to_assembly & held_late);
+  assign decided_parked = decided_park_base | (held_to_decided & held_late);
+
+  assign group_park = (|line_filling) | held_seen_now;
+  assign beat_park = assembly_park_now | group_park;
+  assign park_possible = beat_park | (|hold_pending);
   assign decided_free = ~decided_valid | (decided_parked & ~walk_busy) | direct_done;
   assign beat_go = decided_free & queue_can_enqueue;
   assign normal_leave = cl_valid & ~cl_special & slots_ready & ~hold_more & ~walk_busy & (~cl_last | beat_go);
@@ -359,13 +387,14 @@ module iau_collide
   end
 
   assign assembly_slots = assembly_slot_mask;
-  assign queue_enqueue = normal_leave & cl_last & beat_park;
+  assign queue_write = normal_leave & cl_last & park_possible;
+  assign queue_enqueue = held_to_decided & decided_parked;
 
   // PARK WALK
   // A parked beat sets the holds and parked count of one line at its decision, and those of its
-  // other slots from the decided register, one slot a cycle, while CL waits. A release from a
-  // replay has the hold port first. No line is in two groups of a beat, so the line set at the
-  // decision holds every lane of the beat on its slot.
+  // other slots from the decided register, one slot a cycle, while CL waits. A set is written at
+  // the next edge, so it waits for a cycle with no release now or next. No line is in two groups
+  // of a beat, so the line set at the decision holds every lane of the beat on its slot.
   logic                 decision_set;
   logic [LANES-1:0]     decision_lanes;
   logic [LANES-1:0]     walk_pending;
@@ -374,8 +403,11 @@ module iau_collide
   logic [DWORDS-1:0]    walk_mask;
   logic                 walk_step;
 
-  assign walk_busy = |walk_pending;
-  assign walk_step = walk_busy & ~hold_release_valid;
+  assign walk_busy = (|walk_pending) & (~held_to_decided | decided_parked);
+  logic hold_port_free;
+
+  assign hold_port_free = ~hold_release_valid & ~hold_release_next;
+  assign walk_step = walk_busy & hold_port_free;
 
   always_comb begin
     walk_slot = '0;
@@ -395,7 +427,7 @@ module iau_collide
     walk_onehot[walk_slot] = 1'b1;
   end
 
-  assign decision_set = queue_enqueue & ~hold_release_valid & cl_needed[hold_index];
+  assign decision_set = queue_write & hold_port_free & cl_needed[hold_index];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -403,7 +435,10 @@ module iau_collide
     end
   end
 
+  logic decision_set_q;
+
   assign hold_set_valid = walk_step | decision_set;
+  assign hold_set_confirm = ~decision_set_q | decided_parked;
   assign hold_set_slot = walk_busy ? walk_slot : slot_after[hold_index];
   assign hold_set_mask = walk_busy ? walk_mask : cl_dword_mask[hold_index];
 
@@ -531,23 +566,35 @@ module iau_collide
       assembly_slot_mask <= '0;
       assembly_same_q <= '0;
       decided_valid <= 1'b0;
-      decided_parked <= 1'b0;
+      decided_park_base <= 1'b0;
       walk_pending <= '0;
+      held_to_group <= 1'b0;
+      held_to_assembly <= 1'b0;
+      held_to_decided <= 1'b0;
+      decision_set_q <= 1'b0;
       hold_done <= '0;
       held_seen <= 1'b0;
     end else begin
+      decision_set_q <= decision_set;
+      held_to_group <= cl_valid & ~cl_take & ~walk_busy;
+      held_to_assembly <= normal_leave & ~cl_last;
+      held_to_decided <= normal_leave & cl_last;
       if (cl_take) begin
         cl_valid <= fe_valid;
         hold_done <= '0;
         held_seen <= 1'b0;
-      end else if (!walk_busy) begin
-        hold_done <= hold_done | (hold_pending & hold_index_onehot);
-        held_seen <= held_seen | line_held;
+      end else begin
+        held_seen <= held_seen_now;
+        if (!walk_busy) begin
+          hold_done <= hold_done | (hold_pending & hold_index_onehot);
+        end
       end
-      if (queue_enqueue) begin
+      if (queue_write) begin
         for (int k = 0; k < LANES; k++) begin
           walk_pending[k] <= beat_ok[k] & ~decision_lanes[k];
         end
+      end else if (held_to_decided && !decided_parked) begin
+        walk_pending <= '0;
       end else if (walk_step) begin
         walk_pending <= walk_pending & ~walk_lanes;
       end
@@ -563,13 +610,17 @@ module iau_collide
           assembly_slot_mask <= beat_slot_mask;
           assembly_same_q <= pack_pairs(beat_same);
         end
+      end else begin
+        assembly_park <= assembly_park_now;
       end
       if (normal_leave && cl_last) begin
         decided_valid <= 1'b1;
-        decided_parked <= beat_park;
+        decided_park_base <= beat_park;
       end else if ((decided_parked && !walk_busy) || direct_done) begin
         decided_valid <= 1'b0;
-        decided_parked <= 1'b0;
+        decided_park_base <= 1'b0;
+      end else begin
+        decided_park_base <= decided_parked;
       end
     end
   end

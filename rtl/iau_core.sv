@@ -98,6 +98,8 @@ module iau_core
   logic [SLOTS-1:0]                    cl_pin_mask;
   logic                                queue_can_enqueue;
   logic                                queue_enqueue;
+  logic                                queue_write;
+  logic                                hold_set_confirm;
   logic                                direct_done;
   logic                                decided_valid;
   logic                                decided_parked;
@@ -124,6 +126,7 @@ module iau_core
   logic                                replay_done;
   logic                                replay_start;
   logic                                hold_release_valid;
+  logic                                hold_release_next;
   logic [SLOT_BITS-1:0]                hold_release_slot;
   logic [DWORDS-1:0]                   hold_release_mask;
   logic                                replay_valid;
@@ -247,6 +250,7 @@ module iau_core
     .hold_set_valid          (hold_set_valid),
     .hold_set_slot           (hold_set_slot),
     .hold_set_mask           (hold_set_mask),
+    .hold_set_confirm        (hold_set_confirm),
     .hold_release_valid      (hold_release_valid),
     .hold_release_slot       (hold_release_slot),
     .hold_release_mask       (hold_release_mask),
@@ -309,13 +313,16 @@ module iau_core
     .hold_set_valid       (hold_set_valid),
     .hold_set_slot        (hold_set_slot),
     .hold_set_mask        (hold_set_mask),
+    .hold_set_confirm     (hold_set_confirm),
     .hold_release_valid   (hold_release_valid),
+    .hold_release_next    (hold_release_next),
     .cl_read_want         (cl_read_want),
     .cl_read_slot         (cl_read_slot),
     .cl_load_valid        (cl_load_valid),
     .cl_load_slot         (cl_load_slot),
     .cl_pin_mask          (cl_pin_mask),
     .queue_can_enqueue    (queue_can_enqueue),
+    .queue_write          (queue_write),
     .queue_enqueue        (queue_enqueue),
     .direct_done          (direct_done),
     .decided_valid        (decided_valid),
@@ -345,6 +352,7 @@ module iau_core
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .enqueue_write        (queue_write),
     .enqueue              (queue_enqueue),
     .can_enqueue          (queue_can_enqueue),
     .decided_tag          (decided_tag),
@@ -377,6 +385,7 @@ module iau_core
     .replay_first_select  (replay_first_select),
     .replay_single        (replay_single),
     .hold_release_valid   (hold_release_valid),
+    .hold_release_next    (hold_release_next),
     .hold_release_slot    (hold_release_slot),
     .hold_release_mask    (hold_release_mask),
     .empty                (queue_empty)

@@ -43,9 +43,10 @@ module iau_linetags
   input  logic                                allocate,
   input  logic [LINE_ADDR_BITS-1:0]           allocate_line,
   input  logic [SLOTS-1:0]                    slot_busy,      // slots of beats after CL and before their merge
-  input  logic                                hold_set_valid,
+  input  logic                                hold_set_valid,   // written at the next edge
   input  logic [SLOT_BITS-1:0]                hold_set_slot,
   input  logic [DWORDS-1:0]                   hold_set_mask,
+  input  logic                                hold_set_confirm, // pending set goes ahead
   input  logic                                hold_release_valid,
   input  logic [SLOT_BITS-1:0]                hold_release_slot,
   input  logic [DWORDS-1:0]                   hold_release_mask,
@@ -108,13 +109,36 @@ module iau_linetags
     end
   end
 
+  // PENDING HOLD SET
+  // A set is registered and written a cycle later, when the caller confirms it, so the park
+  // decision does not reach the 64 hold masks in its own cycle. Reads in that cycle see it through
+  // the bypass below. The caller sets only when no release is written in this cycle or the next.
+  logic                 set_pending;
+  logic                 set_active;
+  logic [SLOT_BITS-1:0] set_pending_slot;
+  logic [DWORDS-1:0]    set_pending_mask;
+  logic                 set_pending_overlap;
+  logic [SLOTS-1:0]     set_pending_onehot;
+
+  assign set_active = set_pending & hold_set_confirm;
+
+  always_comb begin
+    set_pending_onehot = '0;
+    if (set_active) begin
+      set_pending_onehot[set_pending_slot] = 1'b1;
+    end
+  end
+
   // HOLD AND TAG READS
   // A mask counts only while its slot has parked beats. Bits left from an earlier park then never
   // stop a beat, however late the clear below gets its clock.
   logic [SLOTS-1:0] parked_any;
+  logic             read_pending;
+
+  assign read_pending = |(hold_read_onehot & set_pending_onehot);
 
   always_comb begin
-    hold_read_mask = '0;
+    hold_read_mask = read_pending ? set_pending_mask : '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (hold_read_onehot[s] && parked_any[s]) begin
         hold_read_mask = hold_read_mask | ~hold_n[s];
@@ -122,7 +146,7 @@ module iau_linetags
     end
   end
 
-  assign slot_parked = parked_any;
+  assign slot_parked = parked_any | set_pending_onehot;
   assign tag_read_line = ~tag_n[tag_read_slot];
 
   // VICTIM CHOICE
@@ -168,7 +192,7 @@ module iau_linetags
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      reusable[s] = slot_valid[s] & ~slot_busy[s] & ~parked_any[s] & ~victim_exclude_group[s] & ~victim_exclude_line[s];
+      reusable[s] = slot_valid[s] & ~slot_busy[s] & ~slot_parked[s] & ~victim_exclude_group[s] & ~victim_exclude_line[s];
     end
     invalid_first = lowest(slot_invalid);
     invalid_second = lowest(slot_invalid & ~invalid_first);
@@ -254,7 +278,7 @@ module iau_linetags
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      parked_up[s] = hold_set_valid & (hold_set_slot == SLOT_BITS'(s));
+      parked_up[s] = set_pending_onehot[s];
       parked_down[s] = hold_release_valid & (hold_release_slot == SLOT_BITS'(s));
     end
   end
@@ -286,22 +310,30 @@ module iau_linetags
   end
 
   // HOLD MASKS
-  // One slot is written per cycle, set or release, so the new bits come from vectors shared by
-  // all slots. Bits left from an earlier park are dropped when a set finds the parked count at
+  // One slot is written per cycle, pending set or release, so the new bits come from vectors shared
+  // by all slots. Bits left from an earlier park are dropped when a set finds the parked count at
   // zero. A replayed beat releases its own dwords unless two parked beats of the slot have held
   // one dword, which the overlap flag records; such a slot keeps its mask until its parked count
   // is zero. The overlap test reads the set slot through the hold read port.
   logic [DWORDS-1:0] keep_vector;
   logic [DWORDS-1:0] add_vector;
-  logic              set_overlap;
   logic [SLOTS-1:0]  hold_overlap;
 
-  assign set_overlap = |(hold_read_mask & hold_set_mask);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_pending <= 1'b0;
+    end else begin
+      set_pending <= hold_set_valid;
+    end
+    set_pending_slot <= hold_set_slot;
+    set_pending_mask <= hold_set_mask;
+    set_pending_overlap <= |(hold_read_mask & hold_set_mask);
+  end
 
   always_comb begin
-    if (hold_set_valid) begin
+    if (set_active) begin
       keep_vector = '1;
-      add_vector = hold_set_mask;
+      add_vector = set_pending_mask;
     end else begin
       keep_vector = ~hold_release_mask;
       add_vector = '0;
@@ -313,7 +345,7 @@ module iau_linetags
       if (!rst_n) begin
         hold_overlap[s] <= 1'b0;
       end else if (parked_up[s]) begin
-        hold_overlap[s] <= parked_any[s] & (hold_overlap[s] | set_overlap);
+        hold_overlap[s] <= parked_any[s] & (hold_overlap[s] | set_pending_overlap);
       end
     end
   end

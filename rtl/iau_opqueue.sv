@@ -7,7 +7,8 @@ module iau_opqueue
   input  logic                                scan_en,
 
   // ENQUEUE
-  input  logic                                enqueue,
+  input  logic                                enqueue_write,   // entry written, not yet counted
+  input  logic                                enqueue,         // last written entry counted
   output logic                                can_enqueue,
   input  logic [7:0]                          decided_tag,
   input  logic [3:0]                          decided_op,
@@ -43,6 +44,7 @@ module iau_opqueue
 
   // HOLD RELEASE
   output logic                                hold_release_valid,
+  output logic                                hold_release_next,
   output logic [SLOT_BITS-1:0]                hold_release_slot,
   output logic [DWORDS-1:0]                   hold_release_mask,
 
@@ -116,10 +118,14 @@ module iau_opqueue
 
   // ENQUEUE BANK CHOICE
   logic enqueue_bank;
+  logic written_bank;
   logic [1:0] bank_has_room;
 
-  assign bank_has_room[0] = (bank_count[0] != 7'd64);
-  assign bank_has_room[1] = (bank_count[1] != 7'd64);
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_has_room[b] = (bank_count[b] != 7'd64) & ~((bank_count[b] == 7'd63) & enqueue & (written_bank == 1'(b)));
+    end
+  end
 
   always_comb begin
     if (read_start) begin
@@ -131,7 +137,8 @@ module iau_opqueue
     end
   end
 
-  // Room in both banks, so that the answer comes from registers alone.
+  // Room in both banks, counting the entry confirmed in this cycle, so that the next write never
+  // meets the oldest entry.
   assign can_enqueue = bank_has_room[0] & bank_has_room[1];
 
   // SRAM CONTROL REGISTERS
@@ -139,6 +146,14 @@ module iau_opqueue
   logic [1:0]      bank_write;
   logic [1:0][5:0] bank_address;
   logic            write_pending;
+  logic [1:0][5:0] write_address;
+
+  // The entry counted in this cycle moves the write pointer of its bank only at the next edge.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      write_address[b] = write_pointer[b] + {5'd0, enqueue & (written_bank == 1'(b))};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,18 +173,20 @@ module iau_opqueue
     end else begin
       bank_enable <= 2'b00;
       bank_write <= 2'b00;
-      write_pending <= enqueue;
+      write_pending <= enqueue_write;
       if (read_start) begin
         bank_enable[read_bank] <= 1'b1;
         bank_address[read_bank] <= read_pointer[read_bank];
         read_pointer[read_bank] <= read_pointer[read_bank] + 6'd1;
         order_head <= order_head + 7'd1;
       end
-      if (enqueue) begin
+      if (enqueue_write) begin
         bank_enable[enqueue_bank] <= 1'b1;
         bank_write[enqueue_bank] <= 1'b1;
-        bank_address[enqueue_bank] <= write_pointer[enqueue_bank];
-        write_pointer[enqueue_bank] <= write_pointer[enqueue_bank] + 6'd1;
+        bank_address[enqueue_bank] <= write_address[enqueue_bank];
+      end
+      if (enqueue) begin
+        write_pointer[written_bank] <= write_pointer[written_bank] + 6'd1;
         order_tail <= order_tail + 7'd1;
       end
       if (enqueue && !read_start) begin
@@ -178,9 +195,9 @@ module iau_opqueue
         order_count <= order_count - 8'd1;
       end
       for (int b = 0; b < 2; b++) begin
-        if (enqueue && enqueue_bank == 1'(b)) begin
+        if (enqueue && written_bank == 1'(b) && !(read_start && read_bank == 1'(b))) begin
           bank_count[b] <= bank_count[b] + 7'd1;
-        end else if (read_start && read_bank == 1'(b)) begin
+        end else if (read_start && read_bank == 1'(b) && !(enqueue && written_bank == 1'(b))) begin
           bank_count[b] <= bank_count[b] - 7'd1;
         end
       end
@@ -195,8 +212,14 @@ module iau_opqueue
   end
 
   always_ff @(posedge clk) begin
+    if (enqueue_write) begin
+      written_bank <= enqueue_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (enqueue) begin
-      order[order_tail] <= enqueue_bank;
+      order[order_tail] <= written_bank;
     end
   end
 
@@ -293,6 +316,8 @@ module iau_opqueue
       end
     end
   end
+
+  assign hold_release_next = |release_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
