@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Rolls synthesis's per-module cell report up the hierarchy."""
 import re
 import sys
 

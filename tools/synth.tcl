@@ -47,9 +47,10 @@ if {$keep_hierarchy} {
   exit 0
 }
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_netlist $out_dir/iau.v
-write_reference $out_dir/reference.v
+write_reference -findings $out_dir/reference.found $out_dir/reference.v

@@ -6,9 +6,17 @@ PNR_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# HOOKS
+# Steps of the flow that need a command of the router's own source a file
+# from this folder.
+export FLOW_HOOKS := $(abspath tools/hooks)
+
 # SYNTHESIS
 # $(call synthesize,OUT_DIR,ALU_LANES,KEEP_HIERARCHY)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) constraints/iau_func.sdc $(RTL_FILES)
+
+# $(call synthesis_summary,LOG) prints the cells, area and clock estimate.
+synthesis_summary = grep -h "FLOW-040" $(1)
 
 # LAYOUT STAGES
 # $(call layout_stage,SCRIPT,LOG)
@@ -21,7 +29,7 @@ EQUIV_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	cp -r $(2)/iau.v $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(1)/in/
+	cp -r $(2)/iau.v $(2)/reference.v $(2)/reference.v.boxes $(2)/hints $(1)/in/
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -30,14 +38,21 @@ define equivalence
 	  "verilog_design2_top: 'iau'" \
 	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "reset: {rst_n: 0, ring_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case)\b' $(2)/reference.found && echo dont_care || echo free)" \
+	  "clock_gates: as_enables" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'ring_clk']" \
 	  "control_rule: off" \
-	  "hints: ['in/stages']" \
+	  "hints: ['in/hints']" \
 	  "threads: 8" \
 	  "budget_wall_s: 1200" \
 	  "report_json: report.json" > $(1)/job.yaml
 	cd $$(readlink -f $(1)) && $(EQUIV_TOOL) --config job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
 endef
 comma := ,
+
+# FOUR-STATE SIMULATION
+# $(call four_state_sim,FILES,TOP,LOG)
+four_state_sim = $(SIM_TOOL) sim $(1) --top $(2) --threads 4 > $(3) 2>&1
