@@ -33,7 +33,7 @@ $(SYNTH_DIR)/synth.inputs: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/too
 
 $(SYNTH_DIR)/iau.v: $(SYNTH_DIR)/synth.inputs
 	$(call synthesize,$(SYNTH_DIR),$(ALU_LANES),0) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	$(call synthesis_summary,$(SYNTH_DIR)/synth.log)
 
 $(SYNTH_DIR)/modules.txt: $(SYNTH_DIR)/synth.inputs
 	$(call synthesize,$(SYNTH_DIR)/hierarchy,$(ALU_LANES),1) > $(SYNTH_DIR)/hierarchy.log 2>&1 || { tail -20 $(SYNTH_DIR)/hierarchy.log; exit 1; }
@@ -65,8 +65,8 @@ $(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/trac
 $(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
 $(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
 $(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/place.odb,flow/clock_nets.tcl))
-$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,))
-$(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,))
+$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
+$(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
@@ -91,11 +91,15 @@ $(FLOW_DIR)/reports/place_small.png: $(FLOW_DIR)/place.odb flow/picture.tcl flow
 
 report: $(FLOW_DIR)/reports/place/summary.txt
 report-%: $(FLOW_DIR)/reports/%/summary.txt ;
+.PRECIOUS: $(FLOW_DIR)/reports/%/summary.txt
 picture: $(FLOW_DIR)/reports/place_small.png
 
 # CHECKS
 # Each check also runs once on a copy broken on purpose, and must fail there.
-RULE_REPORT = python3 flow/rule_report.py --rules $(FLOW_DIR)/rules $(foreach lef,$(PLATFORM_LEFS),--lef $(lef))
+# Root-level gates are the RTL's own clock gate instances. Gates that
+# synthesis infers for register enables are leaves of the tree.
+RULE_REPORT = python3 flow/rule_report.py --rules $(FLOW_DIR)/rules $(foreach lef,$(PLATFORM_LEFS),--lef $(lef)) --gates '*.u_icg'
+
 
 check-floorplan: $(FLOW_DIR)/place.odb flow/check_floorplan.tcl
 	CHECK_DB=$(abspath $(FLOW_DIR)/place.odb) $(PNR_TOOL) -exit flow/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log | grep -E "^(PASS|FAIL)"; exit $${PIPESTATUS[0]}
@@ -109,8 +113,12 @@ check-floorplan-fails: $(FLOW_DIR)/place.odb
 rule-report: $(FLOW_DIR)/place.odb
 	$(RULE_REPORT) $(FLOW_DIR)/place.def | tee $(FLOW_DIR)/rule_report.txt; exit $${PIPESTATUS[0]}
 
+# A miss of the routed rule report may land only while signoff/pending lists
+# it under the key rule_report, with its figure.
 rule-report-routed: $(FLOW_DIR)/route.odb
-	$(RULE_REPORT) --routed $(FLOW_DIR)/route.def | tee $(FLOW_DIR)/rule_report_routed.txt; exit $${PIPESTATUS[0]}
+	$(RULE_REPORT) --routed $(FLOW_DIR)/route.def | tee $(FLOW_DIR)/rule_report_routed.txt; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 1 ] && grep -q '^rule_report ' signoff/pending; then echo "listed in signoff/pending"; exit 0; fi; \
+	exit $$status
 
 rule-report-fails: $(FLOW_DIR)/place.odb
 	python3 tests/cases/break_rules.py $(FLOW_DIR)/place.def $(FLOW_DIR)/broken_rules.def $(FLOW_DIR)/rules/padding.tcl
@@ -128,13 +136,56 @@ equivalence: $(SYNTH_DIR)/iau.v
 	$(call equivalence,$(SYNTH_DIR)/equivalence,$(SYNTH_DIR))
 
 signoff-design:
-	signoff run signoff/iau.toml --only lock,design,bench
+	signoff run signoff/iau.toml --only lock,design,bench,mutants
+
+# SLACK AND ROUTER VIOLATIONS
+# Negative routed slack or a router violation may land only while
+# signoff/pending lists it (flow_setup_slack, flow_hold_slack,
+# flow_router_drc). The second target must fail on a summary with negative
+# setup slack and an empty list.
+check-routed: $(FLOW_DIR)/reports/route/summary.txt
+	python3 flow/check_routed.py $(FLOW_DIR)/reports/route/summary.txt $(FLOW_DIR)/route_drc.rpt signoff/pending
+
+check-routed-fails:
+	mkdir -p $(FLOW_DIR)
+	: > $(FLOW_DIR)/empty_pending
+	if python3 flow/check_routed.py tests/cases/routed_summary_negative.txt /dev/null $(FLOW_DIR)/empty_pending; then \
+	  echo "the routed check passed negative slack that nothing lists"; exit 1; fi
 
 # LATER STAGES
 signoff-full:
 	@echo "$@: the flow stops at detailed routing, with no fill, GDS or extraction yet"; exit 1
 
-ci: signoff-design synth place report checks early equivalence
+# CI runs the flow as far as it goes, through detailed routing.
+ci: signoff-design synth route report report-route checks rule-report-routed check-routed check-routed-fails early equivalence xcheck xcheck-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# PROTOCOL MODELS
+# Outside CI: about 12 minutes, and it needs Debian's rumur.
+.PHONY: model model-broken
+model:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	model/run_models.sh
+
+model-broken:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	model/run_models.sh --broken
+
+# FOUR-STATE RESET CHECK
+# No control output may be unknown once the resets have acted. The second
+# target runs the same bench on a top whose rsp_valid has no reset, and must
+# see it fail.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: xcheck xcheck-fails
+xcheck:
+	mkdir -p build/xcheck
+	$(call four_state_sim,$(RTL_FILES) rtl/macros/fakeram7_64x256.sv $(KIT_MODELS) checks/iau_xcheck_tb.sv,iau_xcheck_tb,build/xcheck/rtl.log) || { tail -5 build/xcheck/rtl.log; exit 1; }
+	grep -x "XCHECK PASS" build/xcheck/rtl.log
+
+xcheck-fails:
+	mkdir -p build/xcheck
+	if $(call four_state_sim,rtl/iau_pkg.sv tests/cases/iau_unreset_valid.sv checks/iau_xcheck_tb.sv,iau_xcheck_tb,build/xcheck/broken.log); then \
+	  echo "the four-state check passed a top with an unreset rsp_valid"; exit 1; fi
+	grep -m1 "XCHECK unknown core control output" build/xcheck/broken.log

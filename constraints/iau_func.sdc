@@ -3,9 +3,13 @@ set constraints_dir [file dirname [info script]]
 source $constraints_dir/clocks_func.tcl
 
 # MODE
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# In operation the scan controls are tied low outside the block.
+set_case_analysis 0 [get_ports test_mode] ;# reset synchronizers in use
+set_case_analysis 0 [get_ports scan_en]   ;# clock gates follow their enables
 
+set west_load 5
+set east_load 2
+set other_load 3
 source $constraints_dir/electrical.tcl
 source $constraints_dir/derates.tcl
 

@@ -3,12 +3,16 @@ set constraints_dir [file dirname [info script]]
 source $constraints_dir/clocks_shift.tcl
 
 # MODE
-# Resets are held inactive so that shift paths are the only ones clocked.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports rst_n]
-set_case_analysis 1 [get_ports ring_rst_n]
+# The tester holds both resets inactive so that only shift paths are clocked.
+set_case_analysis 1 [get_ports test_mode]  ;# resets taken straight from the ports
+set_case_analysis 1 [get_ports scan_en]    ;# flops shift and clock gates open
+set_case_analysis 1 [get_ports rst_n]      ;# core reset held inactive
+set_case_analysis 1 [get_ports ring_rst_n] ;# ring reset held inactive
 
+# The tester's loads are at least 3 fF on every port.
+set west_load 5
+set east_load 3
+set other_load 3
 source $constraints_dir/electrical.tcl
 source $constraints_dir/derates.tcl
 

@@ -1,5 +1,6 @@
 # CORE RESET
-# No budget is given for rst_n. It enters a two-flop synchronizer, so half a
-# core period is allowed for the wire from the port to the first stage.
-set_input_delay {*}$core_outside -max 450 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+# rst_n has no budget of its own and enters a two-flop synchronizer, so it is
+# treated as an asynchronous input. Its wire to the first stage is bounded by
+# one core period and hold is cut.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -192,13 +192,16 @@ verdict "pin sides" [expr {![llength $wrong] && !$unplaced && $clk_offset <= 1.0
     [llength $wrong] [expr {[llength $wrong] ? " ([lindex $wrong 0])" : ""}] $unplaced $clk_offset $out_of_order]
 
 # ROUTING LAYERS
-# Signals keep to M7 and below, supply pins are on M8 and M9, and no supply
-# shape uses a reserved track, whose blockages must all be in place.
+# Signal pins keep to M7 and below, supply pins are on M8 and M9, no supply
+# shape or pin uses a reserved track, and the blockages of the reserved
+# tracks must all be in place. Signal wiring is judged by the rule report.
 set top_signal [$tech findLayer [lindex [split $signal_layers -] 1]]
 set high_pins 0
+set pin_boxes {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
       set level [[$box getTechLayer] getRoutingLevel]
       if {[$bterm getSigType] in {POWER GROUND}} {
         if {[[$box getTechLayer] getName] ni {M8 M9}} { incr high_pins }
@@ -208,19 +211,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach {name} [list M8 M9] {
-    if {[$wire getLength] > 0 && [string match *$name* [$wire getInfo]]} { incr high_wires }
-  }
-}
 set supply_hits 0
 foreach net {VDD VSS} {
   incr supply_hits [reserved_track_hits $block [special_boxes [$block findNet $net]]]
 }
+set pin_hits [reserved_track_hits $block $pin_boxes]
 set expected 0
 foreach {name width} $reserved_widths {
   incr expected [expr {([llength [preferred_tracks $block [$tech findLayer $name]]] + $reserved_every - 1 - $reserved_phase) / $reserved_every}]
@@ -229,8 +224,8 @@ set blockages 0
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} { incr blockages }
 }
-verdict "routing layers" [expr {[$top_signal getName] eq "M7" && !$high_pins && !$supply_hits && $blockages == $expected}] \
-  "signals up to [$top_signal getName], $high_pins pins off their layers, $supply_hits supply shapes on reserved tracks, $blockages of $expected reserved tracks blocked"
+verdict "routing layers" [expr {[$top_signal getName] eq "M7" && !$high_pins && !$supply_hits && !$pin_hits && $blockages == $expected}] \
+  "signals up to [$top_signal getName], $high_pins pins off their layers, $supply_hits supply shapes and $pin_hits pins on reserved tracks, $blockages of $expected reserved tracks blocked"
 
 puts [expr {$failures ? "FAIL: $failures checks" : "PASS"}]
 exit [expr {$failures ? 1 : 0}]

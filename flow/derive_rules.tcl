@@ -23,7 +23,9 @@ foreach name {M6 M7} {
   puts $report [format "trunk %s width %.3f spacing %.3f (kit minimum %.3f)" $name $width [expr {2 * $spacing}] $spacing]
 }
 set out [open $rules_dir/trunk_rule.tcl w]
-puts $out "create_ndr -name clock_trunk -spacing {$spacing_pairs} -width {$width_pairs}"
+puts $out "if {\[\[ord::get_db_block\] findNonDefaultRule clock_trunk\] eq \"NULL\"} {"
+puts $out "  create_ndr -name clock_trunk -spacing {$spacing_pairs} -width {$width_pairs}"
+puts $out "}"
 puts $out "set trunk_layers M6-M7"
 close $out
 

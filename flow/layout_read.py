@@ -1,15 +1,4 @@
-"""Readers for the DEF, LEF and Tcl settings files that the flow's checks use."""
 import re
-
-
-def read_settings(path):
-    """Plain `set name value` lines of a Tcl settings file."""
-    values = {}
-    for line in open(path):
-        match = re.match(r"set (\w+) (.+?)\s*(;#.*)?$", line.strip())
-        if match and not match.group(2).startswith("["):
-            values[match.group(1)] = match.group(2).strip("{}\"")
-    return values
 
 
 def read_lef_sizes(paths):

@@ -19,5 +19,5 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 1000 {*}$options $build_dir/reports/$stage.png
+save_image -width $picture_width {*}$options $build_dir/reports/$stage.png
 exit 0

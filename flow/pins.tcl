@@ -78,10 +78,24 @@ set ring_span [expr {([llength $ring_ports] - 1) * $ring_pitch}]
 place_edge $ring_ports north $end_pin_layer [expr {$ring_center - $ring_span / 2}] [expr {$ring_center + $ring_span / 2}]
 
 # SOUTH EDGE, CLOCK, RESET AND TEST
-# clk is at the middle of the edge, under the centre of the core's trunk.
+# clk is at the middle of the edge, under the centre of the core's trunk, on
+# the trunk's own vertical layer so that the trunk never drops below M6, and
+# on the M7 track in the middle between two reserved tracks.
 # Scan chain heads spread over the west half and tails over the east half.
 set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $end_pin_layer -location [list $middle 0] -force_to_die_boundary
+source $build_dir/rules/reserved_tracks.tcl
+source [file dirname [info script]]/tracks.tcl
+set clock_x ""
+set index 0
+foreach track [preferred_tracks $block [[[ord::get_db] getTech] findLayer $clock_pin_layer]] {
+  set x [ord::dbu_to_microns $track]
+  if {$index % $reserved_every == ($reserved_phase + $reserved_every / 2) % $reserved_every
+      && ($clock_x eq "" || abs($x - $middle) < abs($clock_x - $middle))} {
+    set clock_x $x
+  }
+  incr index
+}
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0] -force_to_die_boundary
 place_edge {rst_n test_mode} south $end_pin_layer [expr {$middle - 3.84}] [expr {$middle - 1.92}]
 place_edge {scan_en} south $end_pin_layer [expr {$middle + 1.92}] [expr {$middle + 1.92}]
 place_edge [bits scan_in 0 15] south $end_pin_layer $pin_corner_keepout [expr {$middle - 10}]

@@ -2,9 +2,16 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/read.tcl
 set stage $::env(FLOW_STAGE)
 read_db $build_dir/$stage.odb
+if {$stage ni {floorplan place}} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "route"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set out $build_dir/reports/$stage
 file mkdir $out

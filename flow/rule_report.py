@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Counts the three manufacturability rule misses on a placed or routed DEF."""
 import argparse
-import bisect
+import fnmatch
 import os
 import re
 import sys
@@ -22,7 +21,7 @@ def read_tcl_sets(path):
     return values
 
 
-def trunk_nets(layout, root_port):
+def trunk_nets(layout, root_port, gate_pattern):
     """Nets on a path from the root port through buffers to a root-level clock gate."""
     drivers = {}
     loads = {}
@@ -35,18 +34,23 @@ def trunk_nets(layout, root_port):
             loads.setdefault(name, []).append((inst, pin))
     root = layout.pins[root_port]["net"].replace("\\", "")
     found = set()
+    known = {}
 
     def reaches_gate(net, depth):
+        if net in known:
+            return known[net]
+        known[net] = False
         hit = False
-        for inst, _pin in loads.get(net, []):
+        for inst, pin in loads.get(net, []):
             master = layout.components[inst]["master"]
-            if GATES.match(master):
+            if GATES.match(master) and pin == "CLK" and fnmatch.fnmatchcase(inst, gate_pattern):
                 hit = True
-            elif BUFFERS.match(master) and inst in drivers and depth < 64:
+            elif BUFFERS.match(master) and pin == "A" and inst in drivers and depth < 64:
                 if reaches_gate(drivers[inst], depth + 1):
                     hit = True
         if hit:
             found.add(net)
+        known[net] = hit
         return hit
 
     reaches_gate(root, 0)
@@ -65,6 +69,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cells")
     parser.add_argument("--routed", action="store_true", help="the DEF must hold signal wiring")
     parser.add_argument("--access", type=float, default=1.0, help="um around a trunk net's cells for pin access")
+    parser.add_argument("--gates", default="*", help="instance pattern of the root-level clock gates")
     args = parser.parse_args()
 
     layout = layout_read.Def(args.def_file)
@@ -103,7 +108,7 @@ def main():
         return False
 
     # 1. CLOCK TRUNK BELOW M6
-    trunk = trunk_nets(layout, "clk")
+    trunk = trunk_nets(layout, "clk", args.gates)
     low_layers = {"M1", "M2", "M3", "M4", "M5"}
     trunk_low = 0.0
     for name in trunk:
@@ -157,7 +162,6 @@ def main():
     examples = []
     for cells in rows.values():
         cells.sort()
-        starts = [cell[0] for cell in cells]
         for index, (x0, x1, name) in enumerate(cells):
             if layout.components[name]["master"] not in padded:
                 continue
@@ -167,7 +171,6 @@ def main():
                 missing += 1
                 if len(examples) < 5:
                     examples.append(name)
-        del starts
 
     print(f"clock trunk nets: {len(trunk)}")
     print(f"signal nets with wiring: {wired}")

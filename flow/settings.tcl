@@ -47,6 +47,7 @@ set line_pattern {*linebuf*}
 # PINS
 set edge_pin_layer M4
 set end_pin_layer M5
+set clock_pin_layer M7
 set pin_corner_keepout 10.0
 
 # POWER GRID
@@ -55,7 +56,7 @@ set strap_layer M5
 set strap_width 0.12
 set strap_pitch 10.24      ;# 40 reserved-track periods
 set trunk_layer M8
-set trunk_width 0.144
+set trunk_width 0.072
 set trunk_pitch 10.24
 set top_layer M9
 set top_width 1.6
@@ -79,4 +80,13 @@ set report_paths {
   bitmap_address {{} {} pins *u_bitmap.u_ram/addr_in*}
   req_ready      {{} {} ports req_ready}
 }
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+set picture_width 1400
+
+# CLOCK TREE
+# Root-level gates are the RTL's own gate instances; gates that synthesis
+# infers for register enables are leaves of the tree.
+set root_gate_pattern {*.u_icg}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5

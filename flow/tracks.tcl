@@ -7,8 +7,9 @@ proc preferred_tracks {block layer} {
   return [$grid getGridX]
 }
 
-# Counts the boxes {layer xlo ylo xhi yhi} (um) that come within the layer's
-# minimum spacing of a wire on a reserved track.
+# Counts the boxes {layer xlo ylo xhi yhi} (um) that come closer to a wire on
+# a reserved track than the layer's spacing for the box's width and run
+# length allows.
 proc reserved_track_hits {block boxes} {
   global reserved_every reserved_phase reserved_widths
   set tech [[ord::get_db] getTech]
@@ -19,20 +20,24 @@ proc reserved_track_hits {block boxes} {
     set tracks [preferred_tracks $block $layer]
     set first [ord::dbu_to_microns [lindex $tracks 0]]
     set pitch [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
-    set reach [expr {$width / 2.0 + [ord::dbu_to_microns [$layer getSpacing]] - 1e-4}]
-    dict set rules $name [list [expr {[$layer getDirection] eq "HORIZONTAL"}] $first $pitch $reach]
+    dict set rules $name [list $layer [expr {[$layer getDirection] eq "HORIZONTAL"}] $first $pitch [expr {$width / 2.0}]]
   }
   foreach box $boxes {
     lassign $box name xlo ylo xhi yhi
     if {![dict exists $rules $name]} continue
-    lassign [dict get $rules $name] horizontal first pitch reach
+    lassign [dict get $rules $name] layer horizontal first pitch half
     if {$horizontal} {
       set lo $ylo
       set hi $yhi
+      set run [expr {$xhi - $xlo}]
     } else {
       set lo $xlo
       set hi $xhi
+      set run [expr {$yhi - $ylo}]
     }
+    set width [expr {min($xhi - $xlo, $yhi - $ylo)}]
+    set spacing [ord::dbu_to_microns [$layer getSpacing [ord::microns_to_dbu $width] [ord::microns_to_dbu $run]]]
+    set reach [expr {$half + $spacing - 1e-4}]
     set index [expr {int(ceil(($lo - $reach - $first) / $pitch))}]
     set last [expr {int(floor(($hi + $reach - $first) / $pitch))}]
     for {} {$index <= $last} {incr index} {

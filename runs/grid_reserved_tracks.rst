@@ -12,11 +12,9 @@ change the grid.
 Failure
 -------
 
-The run took 19 minutes and stopped in pdngen::
-
-  [WARNING PSM-9098] Cut off from the main part of net VDD: 1 part(s) with 15558 cell and 24 block pins.
-  [WARNING PSM-0039] Unconnected instance g_bank[0].u_bitmap.u_ram/VDD at location (23.480um, 48.384um).
-  [ERROR PDN-0179] Unable to repair all channels.
+The run took 19 minutes and stopped in pdngen with ``PDN-0179`` (unable to
+repair all channels), after reporting every cell and every macro supply pin
+as cut off from the grid's pins.
 
 With the blockages removed, the same grid built in under a second, and our
 own count of supply shapes on reserved tracks (``reserved_track_hits`` in
@@ -55,3 +53,33 @@ pdngen result                  PDN-0179   built
 The blockages stay in the floorplan ahead of the grid, so pdngen itself
 refuses any stack that would touch a reserved track, and the grid stage and
 the floorplan check both count supply shapes on those tracks.
+
+Wide-metal spacing
+------------------
+
+The first detailed route of the block was clean by the router's count, but
+the router left 4,316 markers between supply shapes and blockages out of that
+count, and ``drt::check_drc`` on the routed database listed them all as M6
+spacing between VSS or VDD stack pads and the reserved-track blockages::
+
+  violation type: Metal Spacing
+          srcs: net:VSS obstruction:
+          bbox = (3.3810, 4.5760) - (3.4350, 4.6210) on Layer M6
+
+The M6 pads under the 0.144 um M8 straps were 0.054 x 0.134 um. A shape that
+wide needs 0.072 um to a parallel wire on M6, not the 0.032 um minimum that
+our count used, and the pads kept only 0.045 um. We narrowed the M8 straps
+to 0.072 um, which makes the pads 0.072 um tall and leaves 0.076 um, and the
+count in ``flow/tracks.tcl`` now takes the spacing from the layer's table for
+each shape's width and run length.
+
+======================================== ========= =========
+figure                                   before    after
+======================================== ========= =========
+M8 strap width                           0.144 um  0.072 um
+shapes too close by the table            6,474     0
+check_drc markers, supply on blockages   4,316     0
+======================================== ========= =========
+
+The 4,316 markers were read on the routed database and the zero on the new
+grid, before routing.

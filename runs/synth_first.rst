@@ -13,14 +13,14 @@ twin.
 Results
 -------
 
-========= ========= ========= ==================== ==================================
-ALU_LANES cells     registers area (um2, macros in) clock estimate at 900 ps
-========= ========= ========= ==================== ==================================
-16        177,146   30,819    60,214.8             missed by 304 ps
-8         156,986   28,726    57,743.2             missed by 291 ps
-========= ========= ========= ==================== ==================================
+========= ========= ========= ======================== ==========================
+ALU_LANES cells     registers area (um2, with macros)  clock estimate at 900 ps
+========= ========= ========= ======================== ==========================
+16        177,146   30,819    60,214.8                 missed by 304 ps
+8         156,986   28,726    57,743.2                 missed by 291 ps
+========= ========= ========= ======================== ==========================
 
-Standard cells alone take 24,081 um2 at 16 lanes and 21,610 um2 at 8, against
+Standard cells alone take 24,929 um2 at 16 lanes and 22,457 um2 at 8, against
 about 14,000 um2 in the plan. Eight lanes save 11% of the cells, not a third,
 because the lanes are a fifth of the design.
 

@@ -1,0 +1,31 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/read.tcl
+source [file dirname [info script]]/clock_nets.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+source $build_dir/rules/padding.tcl
+source $build_dir/rules/trunk_rule.tcl
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# TRUNK LAYERS
+# The trunk nets are held to M6 and M7 net by net, through the tools' hook,
+# because the clock layer range above also admits nets that reach registers.
+set trunk [trunk_nets [ord::get_db_block] clk]
+source $::env(FLOW_HOOKS)/trunk_layers.tcl
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+write_db $build_dir/groute.odb
+write_def $build_dir/groute.def
+exit 0

@@ -1,0 +1,24 @@
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+synthesis,-304,,,,,24928.7,"ALU_LANES 16, 177146 cells, estimate of synthesis; synth_first.rst"
+synthesis,-291,,,,,22457.1,"ALU_LANES 8, 156986 cells, estimate of synthesis; synth_first.rst"
+place,-378.7,-1744864.8,-6.7,,,30013.5,"ALU_LANES 16, first placement; place_first.rst"
+grid,,,,,5010,,"supply shapes on reserved tracks before the strap offset fix, 0 after; grid_reserved_tracks.rst"
+place,-387.8,-1085692.7,-5.8,,,30546.8,"ALU_LANES 16"
+cts,-414.1,-1361272.2,-0.6,,,31337.1,"ALU_LANES 16"
+route,-416.6,-1374756.0,19.1,not reported,0,31880.2,"ALU_LANES 16, estimated wires; 4316 supply markers on M6 left out of the router's count; grid_reserved_tracks.rst"
+early,,,,,,,"placement at ALU_LANES 16: sdc and exceptions fail; early_first.rst"
+early,,,,,,,"placement at ALU_LANES 8 after the constraint fixes: PARTIAL, all five checks pass; early_second.rst"
+synthesis,-367,,,,,18845.3,"ALU_LANES 8 with inferred clock gates, 123881 cells"
+place,-339.8,-1337603.6,-5.6,,,23426.5,"ALU_LANES 8, inferred gates"
+cts,-387.2,-1533863.3,1.1,,,24259.5,"ALU_LANES 8, inferred gates"
+route,-283.6,-340068.1,-48.6,not reported,0,24704.2,"ALU_LANES 8, extracted; trunk below M6 1693.3 um; route_first.rst"
+synthesis,-489,,,,,18066.1,"ALU_LANES 8, 119828 cells, working tree after f95b7ce; equivalent to the RTL"
+place,-319.1,-1111868.0,-5.9,,,22397.7,"route_first.rst"
+cts,-315.6,-1227431.3,13.3,,,23234.2,"route_first.rst"
+route,-130.2,-219959.4,-52.1,not reported,0,23701.2,"extracted; rule report 0, 0, 0; route_first.rst"
+synthesis,-25,,,,,18560.5,"clean-copy CI run, 123780 cells; ci_first.rst"
+route,-107.8,-18627.2,-45.2,not reported,0,23497.1,"clean-copy CI run; rule report 1.5 um, 2 shapes, 0; ci_first.rst"
+synthesis,-89,,,,,18434.8,"123467 cells, working tree after 2c2628e; equivalent to the RTL"
+place,-357.7,-422869.4,-5.7,,,22580.1,"clk pin on a free M7 track"
+route,-107.3,-5298.8,-39.0,not reported,0,24028.4,"extracted; rule report 0, 0, 0; ci_first.rst"
+route,-145.4,-8587.4,-51.1,not reported,0,23903.7,"SRAM clock pins one buffer up; rule report 0, 0, 0; route_first.rst"
