@@ -68,3 +68,16 @@ padded cells missing their sites     0                    0
 routed WNS and TNS                   -107.8 ps, -18.6 ns  -107.3 ps, -5.3 ns
 routed hold WNS                      -45.2 ps             -39.0 ps
 ==================================== ==================== ====================
+
+Second clean copy
+-----------------
+
+The same ``bash .ci/run`` in a fresh copy after the clk pin and SRAM clock
+changes (the working tree after 5cbaa29) passed every step: lock,
+design and bench (16 of 16 runs), synthesis (124,110 cells, estimate 13 ps
+short of 900 ps), the flow through detailed routing with 0 router violations,
+both checks and their broken copies, the routed rule report (0, 0, 0 over 54
+trunk nets), the early sign-off (PARTIAL, five checks passed) and the
+equivalence check. Routed timing read -64.3 ps WNS, -0.57 ns TNS and
+-50.5 ps hold at SS. The whole run took 26 min 58 s.
+

@@ -106,8 +106,13 @@ What is open
 
 - Setup: the paths above are logic depth in the RTL. The estimate of
   synthesis already misses by 489 ps.
-- Hold: 52 ps at input ports after extraction, where repair saw estimates.
-  Hold is timed at SS only; the FF corner is not loaded yet.
+- Hold: about 50 ps at request inputs after extraction, where repair saw
+  estimates. The intake's entry registers are clocked about 48 ps after the
+  mean arrival that the port budgets count from. A hold margin of 50 ps at
+  the repair before detailed routing added about 2,300 hold buffers and left
+  the worst end at -50.5 ps, so it was taken out; a repair on the extracted
+  layout is still missing. Hold is timed at SS only; the FF corner is not
+  loaded yet.
 - Global-route overflow is not reported by the router; the detailed route
   closed without violations.
 - No fill, GDS or extraction for sign-off yet.

@@ -22,3 +22,8 @@ synthesis,-89,,,,,18434.8,"123467 cells, working tree after 2c2628e; equivalent 
 place,-357.7,-422869.4,-5.7,,,22580.1,"clk pin on a free M7 track"
 route,-107.3,-5298.8,-39.0,not reported,0,24028.4,"extracted; rule report 0, 0, 0; ci_first.rst"
 route,-145.4,-8587.4,-51.1,not reported,0,23903.7,"SRAM clock pins one buffer up; rule report 0, 0, 0; route_first.rst"
+synthesis,-13,,,,,18564.8,"second clean-copy CI run, 124110 cells; ci_first.rst"
+place,-332.7,-190999.5,-5.6,,,22325.4,"second clean-copy CI run"
+route,-64.3,-573.9,-50.5,not reported,0,23611.3,"second clean-copy CI run, whole CI passed in 26 min 58 s; ci_first.rst"
+route,-64.3,-573.9,-50.5,not reported,0,23783.9,"50 ps hold margin at global route: 6286 hold buffers there, worst hold end unchanged; margin taken out; route_first.rst"
+route,-64.3,-573.9,-50.5,not reported,0,23611.3,"CI of the first landing on 666d533 (clean clone, mutants and four-state check added), whole CI passed in 35 min; ci_second.rst"
