@@ -76,7 +76,7 @@ var
   -- latest value written to each line by the unit
   truth : array[line_t] of value_t;
 
--- HELPERS
+-- PROCEDURES
 
 function line_held(x : line_t) : boolean;
 begin

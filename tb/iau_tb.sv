@@ -386,7 +386,7 @@ module iau_tb;
     ring_check(REG_CNT_DATA);
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
