@@ -43,5 +43,11 @@ operand inputs into the intake's entry registers (-50.5 ps): the minimum
 input delay is 0 and the data arrive ahead of the tree's latency at the
 entry registers, and hold is repaired before detailed routing only.
 
-Both misses are listed in ``signoff/pending`` (``flow_setup_slack``,
+After placement, before the clock tree, the same three paths read -152.9 ps
+(EX2 loop, DR-5), -131.1 ps (bitmap address, DR-7) and +225.5 ps
+(``req_ready``, DR-10), with the whole design at -332.7 ps. The repairs after the
+clock tree and at global route take the EX2 loop and the bitmap address path
+to positive slack in the routed design.
+
+Both routed misses are listed in ``signoff/pending`` (``flow_setup_slack``,
 ``flow_hold_slack``), which the routed slack check reads.
