@@ -56,3 +56,6 @@ comma := ,
 # FOUR-STATE SIMULATION
 # $(call four_state_sim,FILES,TOP,LOG)
 four_state_sim = $(SIM_TOOL) sim $(1) --top $(2) --threads 4 > $(3) 2>&1
+
+# $(call scan_shift_sim,FILE_LIST,CHAIN_FILE,LOG)
+scan_shift_sim = $(SIM_TOOL) sim -f $(1) --top scan_shift_tb -nospecify --threads 4 +chains=$(2) > $(3) 2>&1
