@@ -13,7 +13,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-.PHONY: all ci synth floorplan grid scan place cts groute route report picture rules checks check-floorplan \
+.PHONY: all ci synth floorplan grid scan place stitch cts groute route report picture rules checks check-floorplan \
   rule-report rule-report-routed check-floorplan-fails rule-report-fails early equivalence signoff-design \
   signoff-full clean FORCE
 all: place
@@ -64,7 +64,8 @@ $(eval $(call layout_rule,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/iau.v $(FLOW
 $(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/tracks.tcl))
 $(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
 $(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
-$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/place.odb,flow/clock_nets.tcl))
+$(eval $(call layout_rule,stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/rules/padding.tcl))
+$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl))
 $(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
 $(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
 
@@ -72,6 +73,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
@@ -128,6 +130,40 @@ rule-report-fails: $(FLOW_DIR)/place.odb
 
 checks: check-floorplan check-floorplan-fails rule-report rule-report-fails
 
+# SCAN CHAINS
+# The second target breaks a copy (a chain cut, the lockup latch taken out, a
+# chain ending on a synchronizer) and each of those checks must fail there.
+check-chains: $(FLOW_DIR)/stitch.odb flow/check_chains.tcl
+	CHECK_DB=$(abspath $(FLOW_DIR)/stitch.odb) $(PNR_TOOL) -exit flow/check_chains.tcl 2>&1 | tee $(FLOW_DIR)/check_chains.log | grep -E "^(PASS|FAIL)"; exit $${PIPESTATUS[0]}
+
+check-chains-fails: $(FLOW_DIR)/stitch.odb
+	$(PNR_TOOL) -exit tests/cases/break_chains.tcl > $(FLOW_DIR)/break_chains.log 2>&1
+	if CHECK_DB=$(abspath $(FLOW_DIR)/broken_chains.odb) $(PNR_TOOL) -exit flow/check_chains.tcl > $(FLOW_DIR)/check_chains_broken.log 2>&1; then \
+	  echo "the chain check passed broken chains"; exit 1; fi
+	for check in "chain count" "scan inputs" "ring head" "chain ends"; do \
+	  grep -E "^FAIL $$check" $(FLOW_DIR)/check_chains_broken.log || { echo "no FAIL line for $$check"; exit 1; }; done
+
+# SCAN SHIFT SIMULATION
+# Every chain shifts a known pattern in the simulator, on the stitched
+# netlist. The second target swaps two scan inputs in a copy and must fail.
+SCAN_SHIFT_DIR := build/scan_shift
+SCAN_SHIFT_PREPARE = python3 checks/scan_shift.py --report $(FLOW_DIR)/stitch.rpt --testbench checks/scan_shift_tb.sv \
+  --macro-model $(PLATFORM_DIR)/verilog/fakeram_256x128.v --macro-model rtl/macros/fakeram7_64x256.sv
+
+scan-shift: $(FLOW_DIR)/stitch.odb checks/scan_shift_tb.sv checks/scan_shift.py
+	$(SCAN_SHIFT_PREPARE) --netlist $(FLOW_DIR)/stitch.v --out $(SCAN_SHIFT_DIR)/stitch
+	$(call scan_shift_sim,$(SCAN_SHIFT_DIR)/stitch/files.f,$(abspath $(SCAN_SHIFT_DIR)/stitch/chains.txt),$(SCAN_SHIFT_DIR)/stitch.log) || \
+	  { grep -v "^warning" $(SCAN_SHIFT_DIR)/stitch.log | tail -5; exit 1; }
+	grep "^SCAN SHIFT PASS" $(SCAN_SHIFT_DIR)/stitch.log
+
+scan-shift-fails: $(FLOW_DIR)/stitch.odb
+	mkdir -p $(SCAN_SHIFT_DIR)
+	python3 tests/cases/break_scan_netlist.py $(FLOW_DIR)/stitch.v $(SCAN_SHIFT_DIR)/broken_stitch.v
+	$(SCAN_SHIFT_PREPARE) --netlist $(SCAN_SHIFT_DIR)/broken_stitch.v --out $(SCAN_SHIFT_DIR)/broken
+	if $(call scan_shift_sim,$(SCAN_SHIFT_DIR)/broken/files.f,$(abspath $(SCAN_SHIFT_DIR)/broken/chains.txt),$(SCAN_SHIFT_DIR)/broken.log); then \
+	  echo "the scan shift simulation passed a netlist with two SI nets swapped"; exit 1; fi
+	grep -m1 -E "scan_out\[[0-9]+\] is" $(SCAN_SHIFT_DIR)/broken.log
+
 # SIGN-OFF AND EQUIVALENCE
 early: $(FLOW_DIR)/place.odb
 	signoff run signoff/iau.toml --early $(FLOW_DIR)/place.def
@@ -178,7 +214,7 @@ model-broken:
 # target runs the same bench on a top whose rsp_valid has no reset, and must
 # see it fail.
 KIT_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-.PHONY: xcheck xcheck-fails
+.PHONY: xcheck xcheck-fails check-chains check-chains-fails scan-shift scan-shift-fails
 xcheck:
 	mkdir -p build/xcheck
 	$(call four_state_sim,$(RTL_FILES) rtl/macros/fakeram7_64x256.sv $(KIT_MODELS) checks/iau_xcheck_tb.sv,iau_xcheck_tb,build/xcheck/rtl.log) || { tail -5 build/xcheck/rtl.log; exit 1; }

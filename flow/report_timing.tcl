@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/read.tcl
 set stage $::env(FLOW_STAGE)
 read_db $build_dir/$stage.odb
-if {$stage ni {floorplan place}} {
+if {$stage ni {floorplan place stitch}} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_func

@@ -58,3 +58,15 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset into its two-flop synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and 16 chains are stitched after placement; scan_out is tied low in the RTL, and scan_en low gives the functional netlist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch of chain 15 between the ring flops and the core flops, transparent while ring_clk is low, so that a shift never races across the two clock trees"
