@@ -540,6 +540,86 @@ task automatic test_miss();
   end
   flush();
   audit_credits("miss");
+  victim_order();
+endtask
+
+// VICTIM ORDER
+// Parked beats pin every slot below a chosen one in a full buffer, and two misses are then
+// accepted in consecutive cycles. The second is decided while the first one's victim still
+// looks free in the slot state, and must take the next free slot above it.
+localparam int PIN_FILL_CYCLES = 300;
+
+function automatic void expect_victim(line_addr_t line, int slot, int pinned, string what);
+  int taken = -1;
+  if (l2.slot_line[slot] == line) return;
+  for (int other = 0; other < BUFFER_LINES; other++) begin
+    if (l2.slot_line[other] == line) taken = other;
+  end
+  fail($sformatf("victim with %0d low slots pinned: %s (line %07h) took slot %0d, expected slot %0d", pinned, what, line, taken, slot));
+endfunction
+
+task automatic victim_round(int pinned);
+  line_addr_t occupant[BUFFER_LINES];
+  line_addr_t pins[$];
+  int pin_slots[$];
+  line_addr_t first_line = stim.fresh_line();
+  line_addr_t second_line = stim.fresh_line();
+  iau_beat first = new_beat(OP_XOR);
+  iau_beat second = new_beat(OP_ADD);
+  iau_beat beat;
+  int held_base = pinned > WORKING_LINES ? 0 : BUFFER_LINES - WORKING_LINES;
+
+  for (int slot = 0; slot < BUFFER_LINES; slot++) occupant[slot] = l2.slot_line[slot];
+
+  // Working lines count as busy, so load them with slots that no victim here may take.
+  beat = new_beat(OP_ADD);
+  for (int lane = 0; lane < WORKING_LINES; lane++) beat.set_lane(lane, addr_in(occupant[held_base + lane], rng.below(LINE_DWORDS)), rng.next());
+  send(beat);
+  wait_idle();
+
+  // one parked beat per sixteen pinned slots, hitting all but the top one, which its own miss takes
+  for (int base = 0; base < pinned; base += LANES) begin
+    int top = (base + LANES < pinned ? base + LANES : pinned) - 1;
+    line_addr_t missing = stim.fresh_line();
+    beat = new_beat(OP_ADD);
+    for (int slot = base; slot < top; slot++) beat.set_lane(slot - base, addr_in(occupant[slot], rng.below(LINE_DWORDS)), rng.next());
+    beat.set_lane(LANES - 1, addr_in(missing, rng.below(LINE_DWORDS)), rng.next());
+    l2.latency_override[missing] = PIN_FILL_CYCLES;
+    send(beat);
+    pins.push_back(missing);
+    pin_slots.push_back(top);
+  end
+  wait_cycles(100);
+
+  // two misses of one pass each, accepted back to back
+  for (int lane = 0; lane < 8; lane++) begin
+    first.set_lane(lane, addr_in(first_line, 4 * lane), rng.next());
+    second.set_lane(lane, addr_in(second_line, 4 * lane + 1), rng.next());
+  end
+  send(first);
+  send(second);
+  wait_idle();
+  if (second.accept_cycle != first.accept_cycle + 1) begin
+    fail($sformatf("bench: the two misses were accepted at %0d and %0d, not in consecutive cycles", first.accept_cycle, second.accept_cycle));
+  end
+  foreach (pins[index]) expect_victim(pins[index], pin_slots[index], pinned, "a parked beat's miss");
+  expect_victim(first_line, pinned, pinned, "the first of two misses");
+  expect_victim(second_line, pinned + 1, pinned, "the second of two misses");
+endtask
+
+task automatic victim_order();
+  line_addr_t lines[$];
+  flush();
+  for (int index = 0; index < BUFFER_LINES; index++) lines.push_back(stim.fresh_line());
+  touch(lines);
+  foreach (lines[index]) begin
+    bit found = 0;
+    for (int slot = 0; slot < BUFFER_LINES; slot++) found |= l2.slot_line[slot] == lines[index];
+    if (!found) fail($sformatf("bench: line %07h has no slot after filling the buffer", lines[index]));
+  end
+  for (int pinned = 0; pinned < BUFFER_LINES - 1; pinned++) victim_round(pinned);
+  flush();
+  $display("victim: %0d rounds of two misses in a full buffer", BUFFER_LINES - 1);
 endtask
 
 // FLUSH AND MAP
