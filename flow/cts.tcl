@@ -1,7 +1,8 @@
 source [file dirname [info script]]/settings.tcl
+set both_corners 1
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clock_nets.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/stitch.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -9,7 +10,7 @@ set_dont_use $dont_use
 source $build_dir/rules/padding.tcl
 source $build_dir/rules/trunk_rule.tcl
 set_placement_padding -masters $padded_masters -left 1 -right 1
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set report [open $build_dir/cts.rpt w]
 
@@ -38,6 +39,28 @@ detailed_placement
 
 # TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
+report_clock_skew > $build_dir/cts_skew_built.rpt
+
+# The tree's buffers and the clock gates keep their size and threshold from
+# here on. In a trial, setup repair resized and swapped tree buffers and the
+# skew grew from about 30 ps to over 100 ps.
+set protected 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]] || [string match ICG* $master]} {
+    $inst setDoNotTouch 1
+    incr protected
+  }
+}
+puts $report "clock cells held as they are: $protected"
+
+# SETUP REPAIR
+# The constraints are read again so that port budgets count from the mean
+# clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+repair_timing -setup
 
 # SRAM CLOCKS
 # The macros need about 50 ps of hold at every input. Each macro's clock pin
@@ -66,14 +89,19 @@ foreach name $trunk {
 }
 puts $report "trunk nets: [llength $trunk]"
 
-# REPAIR BEHIND THE TREE
-# The constraints are read again so that port budgets count from the mean
-# clock arrival of the built tree.
-set ::clock_tree_built 1
+# HOLD REPAIR
 read_sdc $sdc_func
 estimate_parasitics -placement
-repair_timing -setup
 repair_timing -hold
+
+# SHIFT HOLD
+# Scan inputs have no minimum input delay in shift mode, so the first flop of
+# each chain misses hold there. Buffers on the scan paths leave the functional
+# paths alone, because scan_en is held low in that mode.
+set sdc_shift [file normalize [file dirname [info script]]/../constraints/iau_shift.sdc]
+read_sdc $sdc_shift
+repair_timing -hold
+read_sdc $sdc_func
 detailed_placement
 check_placement -verbose
 close $report

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+set both_corners 1
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clock_nets.tcl
 read_db $build_dir/cts.odb
@@ -9,7 +10,7 @@ set_dont_use $dont_use
 source $build_dir/rules/padding.tcl
 source $build_dir/rules/trunk_rule.tcl
 set_placement_padding -masters $padded_masters -left 1 -right 1
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TRUNK LAYERS
 # The trunk nets are held to M6 and M7 net by net, through the tools' hook,

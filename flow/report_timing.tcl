@@ -2,19 +2,22 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/read.tcl
 set stage $::env(FLOW_STAGE)
 read_db $build_dir/$stage.odb
+set out $build_dir/reports/$stage
+file mkdir $out
 if {$stage ni {floorplan place stitch}} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 if {$stage eq "route"} {
+  # The timer sees extracted wires only through a SPEF.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out/route.spef
+  read_spef $out/route.spef
 } else {
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
-set out $build_dir/reports/$stage
-file mkdir $out
 
 # SUMMARY
 set cells 0

@@ -7,7 +7,7 @@ read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 source $build_dir/rules/trunk_rule.tcl
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # TRUNK LAYERS
 # The trunk nets are held to M6 and M7 net by net, through the tools' hook,

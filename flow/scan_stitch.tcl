@@ -354,6 +354,11 @@ if {$violations} {
   error "$violations slew, capacitance or fanout violations, see $limits"
 }
 
+# SUPPLY PINS
+# The lockup latch and the scan output buffers are created here, after the
+# grid, so their supply pins are tied now.
+global_connect
+
 write_db $build_dir/stitch.odb
 write_def $build_dir/stitch.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/stitch.v
