@@ -9,13 +9,14 @@ FLOW_DIR := build/flow
 ALU_LANES ?= 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+KIT_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 .PHONY: all ci synth floorplan grid scan place stitch cts groute route report picture rules checks check-floorplan \
   rule-report rule-report-routed check-floorplan-fails rule-report-fails early equivalence signoff-design \
-  signoff-full clean FORCE
+  signoff signoff-routed clean FORCE eco final gds handoff vt-mix vt-mix-fails clock-report clock-report-fails
 all: place
 
 # INPUT STAMPS
@@ -65,9 +66,10 @@ $(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/trac
 $(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
 $(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
 $(eval $(call layout_rule,stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/rules/padding.tcl))
-$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl))
-$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
+$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl flow/corners.tcl))
+$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl flow/corners.tcl tools/hooks/trunk_layers.tcl))
 $(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
+$(eval $(call layout_rule,eco,flow/eco_hold.tcl,$(FLOW_DIR)/route.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl tools/hooks/trunk_layers.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
@@ -77,8 +79,58 @@ stitch: $(FLOW_DIR)/stitch.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 
 $(FLOW_DIR)/floorplan.odb: export FLOW_NETLIST = $(abspath $(SYNTH_DIR)/iau.v)
+
+
+# FINAL LAYOUT
+# Fill, the final database, DEF and netlist, and one nominal extraction.
+$(FLOW_DIR)/final.inputs: flow/final.tcl flow/settings.tcl flow/read.tcl $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/final/iau.odb: $(FLOW_DIR)/final.inputs
+	FINAL_INPUT=eco.odb $(call layout_stage,flow/final.tcl,$(FLOW_DIR)/final.log) || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	cat $(FLOW_DIR)/final/final.rpt
+
+# The SRAM views have no layout, so the macros stay empty cells in the GDS.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+$(FLOW_DIR)/final/iau.gds: $(FLOW_DIR)/final/iau.odb flow/gds_merge.py
+	python3 flow/gds_merge.py --def $(FLOW_DIR)/final/iau.def --top iau --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --tech-lef $(word 1,$(PLATFORM_LEFS)) $(foreach lef,$(wordlist 2,9,$(PLATFORM_LEFS)),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --empty 'fakeram.*' --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	tail -3 $(FLOW_DIR)/gds.log
+
+final: $(FLOW_DIR)/final/iau.odb
+gds: $(FLOW_DIR)/final/iau.gds
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, from
+# constraints without set_driving_cell, since a parent gives its own drivers.
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,iau.gds iau.lef iau_slow.lib iau_fast.lib iau_func.sdc iau_shift.sdc iau.v iau_nom.spef)
+
+$(HANDOFF_DIR)/view_constraints/iau_func.sdc: $(CONSTRAINTS)
+	rm -rf $(@D) && mkdir -p $(@D) && cp constraints/* $(@D)/
+	sed -i '/^set_driving_cell/d' $(@D)/electrical.tcl
+	if grep -rq set_driving_cell $(@D); then echo "set_driving_cell left in the view constraints"; exit 1; fi
+
+$(HANDOFF_DIR)/iau.lef: $(FLOW_DIR)/final/iau.odb flow/handoff_lef.tcl
+	mkdir -p $(HANDOFF_DIR) && $(call layout_stage,flow/handoff_lef.tcl,$(HANDOFF_DIR)/lef.log) || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }
+
+$(HANDOFF_DIR)/iau_%.lib: $(FLOW_DIR)/final/iau.odb $(HANDOFF_DIR)/view_constraints/iau_func.sdc flow/handoff_liberty.tcl
+	mkdir -p $(HANDOFF_DIR) && HANDOFF_CORNER=$* $(call layout_stage,flow/handoff_liberty.tcl,$(HANDOFF_DIR)/liberty_$*.log) || { tail -20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/iau_%.sdc: $(FLOW_DIR)/final/iau.odb flow/handoff_sdc.tcl $(CONSTRAINTS)
+	mkdir -p $(HANDOFF_DIR) && HANDOFF_MODE=$* $(call layout_stage,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*.log) || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/iau.gds: $(FLOW_DIR)/final/iau.gds
+	mkdir -p $(@D) && cp $< $@
+$(HANDOFF_DIR)/iau.v $(HANDOFF_DIR)/iau_nom.spef: $(HANDOFF_DIR)/%: $(FLOW_DIR)/final/iau.odb
+	mkdir -p $(@D) && cp $(FLOW_DIR)/final/$* $@
+
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
 
 # REPORTS
 $(FLOW_DIR)/reports/%/summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl
@@ -93,6 +145,17 @@ $(FLOW_DIR)/reports/place_small.png: $(FLOW_DIR)/place.odb flow/picture.tcl flow
 
 report: $(FLOW_DIR)/reports/place/summary.txt
 report-%: $(FLOW_DIR)/reports/%/summary.txt ;
+
+# Setup and hold at both corners with extracted wires, hold at the SRAM pins
+# and ports, and the failing hold ends by register.
+$(FLOW_DIR)/reports/%/corners.txt: $(FLOW_DIR)/%.odb flow/eco_timing.tcl flow/eco_report.tcl flow/corners.tcl
+	FLOW_STAGE=$* $(call layout_stage,flow/eco_timing.tcl,$(FLOW_DIR)/corners_$*.log) || { tail -20 $(FLOW_DIR)/corners_$*.log; exit 1; }
+	cat $@
+corners-%: $(FLOW_DIR)/reports/%/corners.txt ;
+
+# Routed netlist, taps left out.
+$(FLOW_DIR)/route.v: $(FLOW_DIR)/route.odb flow/write_netlist.tcl
+	FLOW_STAGE=route $(call layout_stage,flow/write_netlist.tcl,$(FLOW_DIR)/netlist_route.log) || { tail -20 $(FLOW_DIR)/netlist_route.log; exit 1; }
 .PRECIOUS: $(FLOW_DIR)/reports/%/summary.txt
 picture: $(FLOW_DIR)/reports/place_small.png
 
@@ -169,10 +232,28 @@ early: $(FLOW_DIR)/place.odb
 	signoff run signoff/iau.toml --early $(FLOW_DIR)/place.def
 
 equivalence: $(SYNTH_DIR)/iau.v
-	$(call equivalence,$(SYNTH_DIR)/equivalence,$(SYNTH_DIR))
+	$(call equivalence,$(SYNTH_DIR)/equivalence,$(SYNTH_DIR),$(SYNTH_DIR)/iau.v,reference)
+
+# The routed and final netlists are proved with scan_en held low and the
+# scan outputs taken off both sides.
+$(SYNTH_DIR)/reference_scan_off.v: $(SYNTH_DIR)/iau.v
+	$(call reference_scan_off,$@,$(ALU_LANES)) > $(SYNTH_DIR)/reference_scan_off.log 2>&1 || { tail -5 $(SYNTH_DIR)/reference_scan_off.log; exit 1; }
+
+equivalence-%: $(FLOW_DIR)/%.v $(SYNTH_DIR)/reference_scan_off.v checks/drop_outputs.py
+	mkdir -p build/equivalence
+	python3 checks/drop_outputs.py --port scan_out $< build/equivalence/$*_scan_off.v
+	$(call equivalence,build/equivalence/$*,$(SYNTH_DIR),build/equivalence/$*_scan_off.v,reference_scan_off,{scan_en: 0})
+
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final/iau.odb
+	cp $(FLOW_DIR)/final/iau.v $@
 
 signoff-design:
-	signoff run signoff/iau.toml --only lock,design,bench,mutants
+	signoff run signoff/iau.toml --only lock,design,bench,mutants,coverage --out build/signoff/design
+
+# Macros, supply connections and routing of the routed DEF, before fill. A
+# miss fails here unless signoff/pending lists it.
+signoff-routed: $(FLOW_DIR)/route.odb
+	signoff run signoff/iau.toml --only macros,grid,routing -D layout=$(FLOW_DIR)/route.def --out build/signoff/routed -j 4
 
 # SLACK AND ROUTER VIOLATIONS
 # Negative routed slack or a router violation may land only while
@@ -188,12 +269,84 @@ check-routed-fails:
 	if python3 flow/check_routed.py tests/cases/routed_summary_negative.txt /dev/null $(FLOW_DIR)/empty_pending; then \
 	  echo "the routed check passed negative slack that nothing lists"; exit 1; fi
 
-# LATER STAGES
-signoff-full:
-	@echo "$@: the flow stops at detailed routing, with no fill, GDS or extraction yet"; exit 1
+# IDLE POWER RATIO
+# The idle and workload runs of the testbench dump the design, each dump is
+# cut to the run's steady window and matched to the layout's pins, and the
+# router reports both at the typical corner. The ratio of standard-cell power
+# may be 15% at most. A placed layout can be given with POWER_SPEF empty.
+# The second target holds the RTL's clock gates open in the idle dump and
+# must see the check fail.
+POWER_DIR ?= build/power
+POWER_LAYOUT ?= $(FLOW_DIR)/final/iau.def
+POWER_SPEF ?= $(FLOW_DIR)/final/iau_nom.spef
+BENCH_FILES := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(["+incdir+" + d for d in b["inc"]] + b["files"]))')
+POWER_SIM_FILES = $(RTL_FILES) rtl/macros/fakeram7_64x256.sv $(KIT_MODELS) $(BENCH_FILES) flow/power_activity.sv
+POWER_MAP = python3 flow/power_activity.py --design design.json --def $(POWER_LAYOUT) \
+  $(foreach lef,$(wordlist 2,5,$(PLATFORM_LEFS)),--lef $(lef))
+POWER_RATIO = FLOW_LAYOUT=$(abspath $(POWER_LAYOUT)) FLOW_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
+  POWER_WORKLOAD_VCD=$(abspath $(POWER_DIR)/workload_pins.vcd)
+.PHONY: power-ratio power-ratio-fails
+$(FLOW_DIR)/final/iau.def $(FLOW_DIR)/final/iau_nom.spef: $(FLOW_DIR)/final/iau.odb ;
 
-# CI runs the flow as far as it goes, through detailed routing.
-ci: signoff-design synth route report report-route checks rule-report-routed check-routed check-routed-fails early equivalence xcheck xcheck-fails
+$(POWER_DIR)/%.vcd: $(filter-out +incdir+%,$(POWER_SIM_FILES)) design.json
+	mkdir -p $(POWER_DIR)
+	printf '%s\n' $(POWER_SIM_FILES) > $(POWER_DIR)/files.f
+	$(call bench_sim,$(POWER_DIR)/files.f,iau_tb,+test=$* +activity_vcd=$(abspath $@),$(POWER_DIR)/$*.log) || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
+	grep -x "BENCH PASS" $(POWER_DIR)/$*.log
+
+power-ratio: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd $(POWER_LAYOUT) $(POWER_SPEF) flow/power_activity.py flow/power_ratio.tcl
+	$(POWER_MAP) --vcd $(POWER_DIR)/idle.vcd --log $(POWER_DIR)/idle.log --from-ns idle_start_ns --to-ns idle_end_ns --out $(POWER_DIR)/idle_pins.vcd
+	$(POWER_MAP) --vcd $(POWER_DIR)/workload.vcd --log $(POWER_DIR)/workload.log --from-ns steady_start_ns --to-ns steady_end_ns --out $(POWER_DIR)/workload_pins.vcd
+	$(POWER_RATIO) POWER_IDLE_VCD=$(abspath $(POWER_DIR)/idle_pins.vcd) POWER_OUT=$(abspath $(POWER_DIR)/report) \
+	  $(call layout_stage,flow/power_ratio.tcl,$(POWER_DIR)/power_ratio.log); status=$$?; \
+	  grep -E "^(layout|test|idle|workload|  |PASS|FAIL|Error)" $(POWER_DIR)/power_ratio.log; exit $$status
+
+power-ratio-fails: power-ratio
+	python3 tests/cases/power_gates_open.py $(POWER_DIR)/idle_pins.vcd $(POWER_DIR)/idle_gates_open.vcd
+	if $(POWER_RATIO) POWER_IDLE_VCD=$(abspath $(POWER_DIR)/idle_gates_open.vcd) POWER_OUT=$(abspath $(POWER_DIR)/broken) \
+	  $(call layout_stage,flow/power_ratio.tcl,$(POWER_DIR)/power_ratio_broken.log); then \
+	  echo "the power ratio passed an idle dump with the RTL's clock gates held open"; exit 1; fi
+	grep -E "^FAIL" $(POWER_DIR)/power_ratio_broken.log
+
+# OWN REPORTS ON THE FINAL LAYOUT
+# Each runs once more on a copy broken on purpose, and must fail there.
+VT_MIX = python3 flow/vt_mix.py $(foreach lef,$(wordlist 2,3,$(PLATFORM_LEFS)) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wordlist 4,9,$(PLATFORM_LEFS)),--lef $(lef))
+vt-mix: $(FLOW_DIR)/final/iau.odb flow/vt_mix.py
+	mkdir -p $(FLOW_DIR)/reports/final
+	$(VT_MIX) $(FLOW_DIR)/final/iau.def | tee $(FLOW_DIR)/reports/final/vt_mix.txt; exit $${PIPESTATUS[0]}
+
+vt-mix-fails: $(FLOW_DIR)/final/iau.odb
+	python3 tests/cases/vt_all_slvt.py $(FLOW_DIR)/final/iau.def $(FLOW_DIR)/broken_vt.def
+	$(VT_MIX) $(FLOW_DIR)/broken_vt.def > $(FLOW_DIR)/vt_mix_broken.txt; status=$$?; cat $(FLOW_DIR)/vt_mix_broken.txt; \
+	  if [ $$status -ne 1 ]; then echo "the Vt mix check did not fail on an all-SLVT layout"; exit 1; fi
+
+# Insertion delay, skew, port register latency against the port skew limit
+# and the hold buffer count, at each corner in a session of its own.
+clock-report-%: $(FLOW_DIR)/final/iau.odb flow/clock_report.tcl
+	FLOW_CORNER=$* FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) \
+	  $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report_$*.log) || { tail -20 $(FLOW_DIR)/clock_report_$*.log; exit 1; }
+	cat $(FLOW_DIR)/reports/clocks/clocks_$*.txt
+clock-report: clock-report-slow clock-report-fast
+
+clock-report-fails: $(FLOW_DIR)/final/iau.odb
+	FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.def) BROKEN_LAYOUT=$(abspath $(FLOW_DIR)/broken_clock.def) \
+	  $(call layout_stage,tests/cases/clock_skewed_port.tcl,$(FLOW_DIR)/break_clock.log) || { tail -5 $(FLOW_DIR)/break_clock.log; exit 1; }
+	if FLOW_CORNER=slow FLOW_LAYOUT=$(abspath $(FLOW_DIR)/broken_clock.def) \
+	  $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report_broken.log); then \
+	  echo "the clock report passed a port register clocked from the root"; exit 1; fi
+	grep -E "^FAIL" $(FLOW_DIR)/clock_report_broken.log
+
+# SIGN-OFF
+# Outside CI: the whole flow to GDS, the hand-off views, the sign-off command
+# in both modes at every corner, and the project's own reports.
+signoff: handoff equivalence-final vt-mix vt-mix-fails clock-report clock-report-fails power-ratio power-ratio-fails \
+  xcheck scan-shift
+	signoff run signoff/iau.toml -j 4
+
+# CI runs the flow through detailed routing, with the checks on each stage.
+ci: signoff-design synth route report report-route checks rule-report-routed check-routed check-routed-fails \
+  check-chains check-chains-fails scan-shift scan-shift-fails signoff-routed early equivalence equivalence-route \
+  xcheck xcheck-fails
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -213,7 +366,6 @@ model-broken:
 # No control output may be unknown once the resets have acted. The second
 # target runs the same bench on a top whose rsp_valid has no reset, and must
 # see it fail.
-KIT_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 .PHONY: xcheck xcheck-fails check-chains check-chains-fails scan-shift scan-shift-fails
 xcheck:
 	mkdir -p build/xcheck

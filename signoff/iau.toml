@@ -1,10 +1,15 @@
 include = "signoff/iau.limits.toml"
 design = "design.json"
 
+# CI judges the routed DEF before fill with -D layout=build/flow/route.def.
+[vars]
+layout = "build/flow/final/iau.def"
+stream = "build/flow/final/iau.gds"
+
 [files]
 synth = "build/synth/iau.v"
-def = "build/flow/final/iau.def"
-gds = "build/flow/final/iau.gds"
+def = "$layout"
+gds = "$stream"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,143 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/clock_nets.tcl
+source [file dirname [info script]]/eco_report.tcl
+set_thread_count $threads
+
+# TECHNOLOGY AND CELLS
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/route.odb
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+source $build_dir/rules/padding.tcl
+source $build_dir/rules/trunk_rule.tcl
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set trunk [trunk_nets [ord::get_db_block] clk]
+source $::env(FLOW_HOOKS)/trunk_layers.tcl
+set block [ord::get_db_block]
+set report [open $build_dir/eco.rpt w]
+
+# EXTRACTED PARASITICS
+# The timer sees extracted wires only through SPEF, read once for each
+# corner. ASAP7 has one set of rules, so both corners get the same file.
+proc extract_for_timing {name} {
+  global platform_dir build_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+extract_for_timing eco_before
+
+# The constraints follow the parasitics, so that the port budgets count from
+# the mean clock arrival on the extracted tree.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+report_corners before $report
+report_hold_groups before $report
+
+# CELLS BEFORE THE REPAIR
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# HOLD REPAIR
+# The margin covers what routing the new cells does to their own nets and to
+# the clock wires beside them, which the repair can only estimate.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+global_route -start_incremental
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  repair_timing -setup -skip_cell_moves -few_cells
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# NEW AND CHANGED CELLS
+set added {}
+set changed {}
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    dict set moving $name 1
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+    dict set moving $name 1
+  }
+}
+puts $report "cells added [llength $added], resized or moved [llength $changed]"
+set masters {}
+foreach inst $added {
+  dict incr masters [[$inst getMaster] getName]
+}
+dict for {master count} $masters {
+  puts $report [format "  %-24s %5d" $master $count]
+}
+
+# PLACEMENT OF THE NEW CELLS
+# Every other placed cell is locked while the rows are legalized, so only
+# the new and resized cells move, and then released.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF THE TOUCHED NETS
+set touched {}
+foreach inst [concat $added $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "nets rerouted [dict size $touched]"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set violations 0
+set drc [open $build_dir/eco_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $drc
+puts $report "router violations $violations"
+
+# TIMING AFTER
+extract_for_timing eco_after
+report_corners after $report
+report_hold_groups after $report
+foreach corner $corners {
+  report_hold_owners $corner $report
+  report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $build_dir/eco_hold_$corner.rpt
+}
+close $report
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+exit 0
