@@ -31,7 +31,9 @@ module iau_collide
   input  logic [3:0]                          lookup_valid,
   input  logic [SLOTS-1:0]                    slot_filling,
   input  logic [SLOTS-1:0]                    slot_parked,
-  output logic [SLOTS-1:0]                    hold_read_onehot,
+  output logic [SLOTS-1:0]                    hold_walk_onehot,
+  output logic [SLOTS-1:0]                    hold_line_onehot,
+  output logic                                hold_read_walk,
   input  logic [DWORDS-1:0]                   hold_read_mask,
 
   // VICTIM AND ALLOCATION
@@ -316,7 +318,9 @@ module iau_collide
 
   assign hold_more = |(hold_pending & ~hold_index_onehot);
   assign line_held_bits = (|hold_pending) ? (hold_read_mask & cl_dword_mask[hold_index]) : '0;
-  assign hold_read_onehot = walk_busy ? walk_onehot : cl_onehot[hold_index];
+  assign hold_walk_onehot = walk_onehot;
+  assign hold_line_onehot = cl_onehot[hold_index];
+  assign hold_read_walk = walk_busy;
 
   // CL: PARK DECISION
   // Leaving CL does not wait for the park decision, so that cl_take comes early. Every last

@@ -64,7 +64,9 @@ module iau_core
   logic [SLOTS-1:0]                    slot_filling;
   logic [SLOTS-1:0]                    slot_dirty;
   logic [SLOTS-1:0]                    slot_parked;
-  logic [SLOTS-1:0]                    hold_read_onehot;
+  logic [SLOTS-1:0]                    hold_walk_onehot;
+  logic [SLOTS-1:0]                    hold_line_onehot;
+  logic                                hold_read_walk;
   logic [DWORDS-1:0]                   hold_read_mask;
   logic                                victim_found;
   logic [SLOT_BITS-1:0]                victim_slot;
@@ -232,7 +234,9 @@ module iau_core
     .slot_filling            (slot_filling),
     .slot_dirty              (slot_dirty),
     .slot_parked             (slot_parked),
-    .hold_read_onehot        (hold_read_onehot),
+    .hold_walk_onehot        (hold_walk_onehot),
+    .hold_line_onehot        (hold_line_onehot),
+    .hold_read_walk          (hold_read_walk),
     .hold_read_mask          (hold_read_mask),
     .victim_exclude_group    (victim_exclude_group),
     .group_hit_valid         (group_hit_valid),
@@ -290,7 +294,9 @@ module iau_core
     .lookup_valid         (lookup_valid),
     .slot_filling         (slot_filling),
     .slot_parked          (slot_parked),
-    .hold_read_onehot     (hold_read_onehot),
+    .hold_walk_onehot     (hold_walk_onehot),
+    .hold_line_onehot     (hold_line_onehot),
+    .hold_read_walk       (hold_read_walk),
     .hold_read_mask       (hold_read_mask),
     .victim_found         (victim_found),
     .victim_slot          (victim_slot),

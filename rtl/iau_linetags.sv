@@ -22,7 +22,9 @@ module iau_linetags
   output logic [SLOTS-1:0]                    slot_parked,
 
   // HOLD READ
-  input  logic [SLOTS-1:0]                    hold_read_onehot,
+  input  logic [SLOTS-1:0]                    hold_walk_onehot,  // slot of the park walk
+  input  logic [SLOTS-1:0]                    hold_line_onehot,  // slot of the line in CL
+  input  logic                                hold_read_walk,    // the walk reads, late in the cycle
   output logic [DWORDS-1:0]                   hold_read_mask,
 
   // VICTIM CHOICE
@@ -132,19 +134,26 @@ module iau_linetags
   // HOLD AND TAG READS
   // A mask counts only while its slot has parked beats. Bits left from an earlier park then never
   // stop a beat, however late the clear below gets its clock.
-  logic [SLOTS-1:0] parked_any;
-  logic             read_pending;
-
-  assign read_pending = |(hold_read_onehot & set_pending_onehot);
+  // Both candidate slots are read, and the walk's choice, which settles late in the cycle, only
+  // selects between the two masks.
+  logic [SLOTS-1:0]  parked_any;
+  logic [DWORDS-1:0] walk_read_mask;
+  logic [DWORDS-1:0] line_read_mask;
 
   always_comb begin
-    hold_read_mask = read_pending ? set_pending_mask : '0;
+    walk_read_mask = (|(hold_walk_onehot & set_pending_onehot)) ? set_pending_mask : '0;
+    line_read_mask = (|(hold_line_onehot & set_pending_onehot)) ? set_pending_mask : '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (hold_read_onehot[s] && parked_any[s]) begin
-        hold_read_mask = hold_read_mask | ~hold_n[s];
+      if (hold_walk_onehot[s] && parked_any[s]) begin
+        walk_read_mask = walk_read_mask | ~hold_n[s];
+      end
+      if (hold_line_onehot[s] && parked_any[s]) begin
+        line_read_mask = line_read_mask | ~hold_n[s];
       end
     end
   end
+
+  assign hold_read_mask = hold_read_walk ? walk_read_mask : line_read_mask;
 
   assign slot_parked = parked_any | set_pending_onehot;
   assign tag_read_line = ~tag_n[tag_read_slot];
