@@ -138,10 +138,12 @@ $(FLOW_DIR)/reports/%/summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl
 	cat $@
 
 # The picture is drawn large enough for single rows to show, then scaled down.
-$(FLOW_DIR)/reports/place_small.png: $(FLOW_DIR)/place.odb flow/picture.tcl flow/shrink_picture.py
-	FLOW_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_place.log 2>&1 < /dev/null
+$(FLOW_DIR)/reports/%_small.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/shrink_picture.py
+	mkdir -p $(FLOW_DIR)/reports
+	FLOW_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_$*.log 2>&1 < /dev/null
 	python3 -c 'import PIL' 2> /dev/null || python3 -m pip install --quiet pillow
-	python3 flow/shrink_picture.py $(FLOW_DIR)/reports/place.png $@ 700
+	python3 flow/shrink_picture.py $(FLOW_DIR)/reports/$*.png $@ 700
+.PRECIOUS: $(FLOW_DIR)/reports/%_small.png
 
 report: $(FLOW_DIR)/reports/place/summary.txt
 report-%: $(FLOW_DIR)/reports/%/summary.txt ;
@@ -158,6 +160,7 @@ $(FLOW_DIR)/route.v: $(FLOW_DIR)/route.odb flow/write_netlist.tcl
 	FLOW_STAGE=route $(call layout_stage,flow/write_netlist.tcl,$(FLOW_DIR)/netlist_route.log) || { tail -20 $(FLOW_DIR)/netlist_route.log; exit 1; }
 .PRECIOUS: $(FLOW_DIR)/reports/%/summary.txt
 picture: $(FLOW_DIR)/reports/place_small.png
+picture-%: $(FLOW_DIR)/reports/%_small.png ;
 
 # CHECKS
 # Each check also runs once on a copy broken on purpose, and must fail there.
@@ -328,12 +331,15 @@ clock-report-%: $(FLOW_DIR)/final/iau.odb flow/clock_report.tcl
 	cat $(FLOW_DIR)/reports/clocks/clocks_$*.txt
 clock-report: clock-report-slow clock-report-fast
 
+# The broken copy gives one request register's leaf clock net a thousand
+# times its resistance in the SPEF, and is judged in a folder of its own.
+CLOCK_BROKEN_REGISTER := u_intake.g_entry[0].operand_q[340]$$_DFF_P_
 clock-report-fails: $(FLOW_DIR)/final/iau.odb
-	FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.def) BROKEN_LAYOUT=$(abspath $(FLOW_DIR)/broken_clock.def) \
-	  $(call layout_stage,tests/cases/clock_skewed_port.tcl,$(FLOW_DIR)/break_clock.log) || { tail -5 $(FLOW_DIR)/break_clock.log; exit 1; }
-	if FLOW_CORNER=slow FLOW_LAYOUT=$(abspath $(FLOW_DIR)/broken_clock.def) \
-	  $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report_broken.log); then \
-	  echo "the clock report passed a port register clocked from the root"; exit 1; fi
+	mkdir -p $(FLOW_DIR)/broken_clock
+	python3 tests/cases/clock_slow_leaf.py $(FLOW_DIR)/final/iau_nom.spef $(FLOW_DIR)/broken_clock/iau.spef '$(CLOCK_BROKEN_REGISTER)'
+	if FLOW_BUILD=$(abspath $(FLOW_DIR)/broken_clock) FLOW_CORNER=slow FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) \
+	  FLOW_SPEF=$(abspath $(FLOW_DIR)/broken_clock/iau.spef) $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report_broken.log); then \
+	  echo "the clock report passed a request register clocked late"; exit 1; fi
 	grep -E "^FAIL" $(FLOW_DIR)/clock_report_broken.log
 
 # SIGN-OFF

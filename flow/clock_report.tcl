@@ -110,14 +110,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
 # The registers that an interface's inputs feed or that drive its outputs
 # must lie within the larger of 5% of their period and 30 ps of their
 # clock's mean arrival, at every corner.
-set interfaces {
-  request    {req_valid req_op* req_rid* req_tag* req_mask* req_addr* req_operand* req_compare* req_ready}
-  response   {rsp_valid rsp_tag* rsp_status* rsp_data* rsp_credit}
-  l2_request {l2_req_valid l2_req_write l2_req_id* l2_req_line* l2_req_data* l2_req_credit}
-  l2_fill    {l2_fill_valid l2_fill_id* l2_fill_data* l2_fill_credit}
-  ring_in    {ring_rst_n ring_in_valid ring_in_data* ring_node_id*}
-  ring_out   {ring_out_valid ring_out_data*}
-}
+source [file dirname [info script]]/interfaces.tcl
 set register_of [dict create]
 dict for {clock pins} $latency {
   dict for {pin value} $pins {
@@ -128,24 +121,10 @@ set misses 0
 say ""
 say [format "%-11s %-9s %9s %9s %11s %9s %s" interface clock registers over worst_ps limit_ps "worst register"]
 foreach {interface patterns} $interfaces {
-  set ports [get_ports $patterns]
-  set inputs [get_ports $patterns -filter "direction == input"]
-  set outputs [get_ports $patterns -filter "direction == output"]
   set found [dict create]
-  if {[llength $inputs]} {
-    foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
-      set inst [file dirname [get_full_name $pin]]
-      if {[dict exists $register_of $inst]} {
-        dict set found {*}[dict get $register_of $inst] 1
-      }
-    }
-  }
-  if {[llength $outputs]} {
-    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-      set inst [file dirname [get_full_name $pin]]
-      if {[dict exists $register_of $inst]} {
-        dict set found {*}[dict get $register_of $inst] 1
-      }
+  foreach inst [port_registers $patterns] {
+    if {[dict exists $register_of $inst]} {
+      dict set found {*}[dict get $register_of $inst] 1
     }
   }
   if {![dict size $found]} {

@@ -7,17 +7,15 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $build_dir/$stage.def
 
 # PICTURE
-# The supply grid would hide the cells at this scale, so it is left out.
+# The supply grid would hide the cells at this scale, so it is left out, and
+# so are the signal wires of a routed stage.
+set hidden {Nets/Power Nets/Ground Layers/M5 Layers/M8 Layers/M9 Misc/Instances/Names}
+if {$stage ni {floorplan place stitch}} {
+  lappend hidden Layers/M2 Layers/M3 Layers/M4 Layers/M6 Layers/M7
+}
 set options {}
-foreach {control visible} {
-  Nets/Power false
-  Nets/Ground false
-  Layers/M5 false
-  Layers/M8 false
-  Layers/M9 false
-  Misc/Instances/Names false
-} {
-  lappend options -display_option [list $control $visible]
+foreach control $hidden {
+  lappend options -display_option [list $control false]
 }
 save_image -width $picture_width {*}$options $build_dir/reports/$stage.png
 exit 0
