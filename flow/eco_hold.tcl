@@ -53,10 +53,27 @@ foreach inst [$block getInsts] {
 # the clock wires beside them, which the repair can only estimate.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 global_route -start_incremental
+
+# SLEW
+# scan_en is held by case analysis in the functional constraints, which hides
+# its tree from repair_design. The case is lifted for this repair, which in
+# the first full pass found the enable 0.54 ns slow at SS against 0.32.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   repair_timing -setup -skip_cell_moves -few_cells
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# SHIFT HOLD
+# Scan inputs have no minimum input delay in shift mode, and the routed
+# wires left the first flops of some chains short of hold there. Buffers on
+# the scan paths leave the functional paths alone.
+read_sdc [file normalize [file dirname [info script]]/../constraints/iau_shift.sdc]
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $sdc_func
 
 # NEW AND CHANGED CELLS
 set added {}

@@ -32,7 +32,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # centred between two reserved M7 tracks and every M8 strap between two
 # reserved M6 tracks, so the M6 and M7 landing pads of the stacks stay off
 # the reserved tracks. VDD and VSS straps are half a pitch apart, which is a
-# whole number of reserved-track periods.
+# whole number of reserved-track periods. The M8 straps can be no wider than
+# that band, so the M9 straps stand as close as the M8 straps: with M9 every
+# 41 um, the first full pass dropped 11% of VDD and 15% of VSS.
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]

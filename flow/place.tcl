@@ -11,6 +11,11 @@ set block [ord::get_db_block]
 source $build_dir/rules/padding.tcl
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
+# PORT BUFFERS
+# Every port meets one buffer before any logic, so the parent sees one known
+# load or driver at each pin. Ports under case analysis are skipped.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -60,7 +60,7 @@ set trunk_width 0.072
 set trunk_pitch 10.24
 set top_layer M9
 set top_width 1.6
-set top_pitch 40.96
+set top_pitch 10.24
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
