@@ -95,8 +95,9 @@ covers it. Bench runs are named by their plusargs.
      - medium
      - An interface's data, valid and credit registers hang on one gate,
        whose enable covers clearing valid; gated subtrees are balanced.
-     - Clock latency of port registers at each corner after the tree;
-       sign-off ``clocks``
+     - ``make clock-report`` (latency of every port register against its
+       clock's mean arrival, slow and fast corner, final layout) and
+       ``make clock-report-fails``; sign-off ``clocks``
    * - DR-12
      - Every slot is invalid after reset or FLUSH, and a victim rule over
        valid slots only never finds one.

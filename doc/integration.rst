@@ -43,9 +43,38 @@ whole 3% limit of the requirements belongs to this level, so the chip grid
 above the block's M9 straps must add nothing that the chip budget does not
 already carry.
 
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
+1,707 or 1,708 flip-flops each, shifted on ``clk`` with ``scan_en`` high and
+``test_mode`` high. Chain 15 starts with the 86 ring flip-flops on
+``ring_clk`` and passes a lockup latch before the core flip-flops, so both
+clocks must pulse together in shift. The chains are stitched by placement,
+so their order changes with each layout; ``build/flow/stitch.rpt`` lists the
+first and last flip-flop of each chain.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for each corner, the netlist,
-the SPEF and the SDC of each mode from the routed database into
-``build/handoff/``.
+``make handoff`` builds these views from the final database into
+``build/flow/handoff/``:
+
+============== ===========================================================
+file           content
+============== ===========================================================
+iau.gds        the layout; the 24 SRAMs are empty cells of their LEF names,
+               to be replaced by the memory compiler's layouts
+iau.lef        the abstract, with every used layer blocked over the block
+               except the pins
+iau_slow.lib   timing at SS, written in a session with the slow corner only
+iau_fast.lib   timing at FF, written in a session with the fast corner only
+iau_func.sdc   the functional constraints, with the port budgets resolved
+iau_shift.sdc  the shift-mode constraints
+iau.v          the final netlist, without taps, fill and decap cells
+iau_nom.spef   parasitics of one nominal extraction
+============== ===========================================================
+
+The timing views come from constraints without ``set_driving_cell``,
+because the chip gives the block's inputs its own drivers and a driver in
+the block's constraints would be counted into every arc.

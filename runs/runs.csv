@@ -27,3 +27,9 @@ place,-332.7,-190999.5,-5.6,,,22325.4,"second clean-copy CI run"
 route,-64.3,-573.9,-50.5,not reported,0,23611.3,"second clean-copy CI run, whole CI passed in 26 min 58 s; ci_first.rst"
 route,-64.3,-573.9,-50.5,not reported,0,23783.9,"50 ps hold margin at global route: 6286 hold buffers there, worst hold end unchanged; margin taken out; route_first.rst"
 route,-64.3,-573.9,-50.5,not reported,0,23611.3,"CI of the first landing on 666d533 (clean clone, mutants and four-state check added), whole CI passed in 35 min; ci_second.rst"
+route,-258.6,-257320.8,,not read,0,,"run 1 of full_pass_first.rst: tree built twice, SS hold only; setup from the ECO's SPEF report; 1,944 hold misses at FF"
+route,-299.5,-331427.4,-19.8,not read,0,24559.8,"run 2: first tree taken out before the second build, hold at SS and FF; full_pass_first.rst"
+route,-263.0,-310580.6,-4.6,not read,0,25052.9,"run 3: one tree held before setup repair, leaf clocks on M4 to M7; full_pass_first.rst"
+route,-256.9,-433239.6,-18.8,not read,0,25444.3,"run 4: hold masks read in parallel (commit 70ef900); full_pass_first.rst"
+eco,-256.4,-432953.2,4.9,,0,,"run 4 after the hold ECO, 5,568 buffers added; hold at FF +1.2 ps in the flow"
+route,-218.0,-309275.8,-31.1,0,0,25411.2,"run 4 with buffers on every port (trial build, old grid); full_pass_first.rst"
