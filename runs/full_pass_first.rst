@@ -197,6 +197,62 @@ registers and ports and lets the timer propagate it through the logic. A
 gate-level simulation of the same layout, run by hand once and not kept,
 gave 11.2%, so this method reads about 1.5 points low.
 
+Sign-off
+--------
+
+``signoff run signoff/iau.toml -j 4 --record`` on run 5 took 2 h 8 min and
+18.8 GB at most, while the CI run and the own reports shared the machine for
+its first 45 minutes. It wrote ``runs/signoff.csv``.
+
+::
+
+  FAIL  slack        32 of 36 items passed, 2474 s
+        fail setup/func/SS: -0.21853 ns (at least 0), u_core.u_collide.walk_pending[3]$_DFFE_PP_/QN to u_core.u_linebuf.u_port_gate.u_icg/ENA; 3240 of 61422 endpoints miss, by 295.9 ns in all
+        fail hold/shift/SS: -0.073532 ns (at least 0), scan_in[3] to u_residency.bitmap_wdata_n_q[52]$_DFFE_PP_/SI; 15 of 61406 endpoints miss, by 0.6401 ns in all
+  FAIL  ir           0 of 2 items passed, 3278 s
+        fail drop/VDD: 4.4347 % (at most 3), 31 mV at clkbuf_leaf_104_clk (120.636, 161.46)
+        fail drop/VSS: 19.422 % (at most 3), 136 mV at clkbuf_leaf_1_clk (73.008, 237.87)
+  FAIL  electrical   10 of 13 items passed, 2460 s
+        fail slew/func/SS: 1 pins over; worst u_core.u_response.u_response_gate.u_icg/SE 0.3223 ns (at most 0.32)
+        fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 4 more
+  ERROR sdc          0 of 1 items passed, 6185 s
+        error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+  SIGNOFF FAIL iau (not signed off): 21 passed; failed: ir, slack, clocks, electrical, sdc, constrained, exceptions
+
+======================= ======================= =======================
+check                   run 4 (stopped)         run 5
+======================= ======================= =======================
+lock, design, size      pass                    pass
+bench, coverage         pass (16 runs)          pass (16 runs)
+mutants                 still running           pass
+gatesim                 pass (24)               pass (24)
+structure, crossings    pass                    pass
+equiv, rtl              pass                    pass
+placement, grid, macros pass                    pass
+routing                 still running           pass
+drc, lvs                lvs pass, drc running   pass
+corners, parasitics     pass                    pass
+power                   pass                    pass
+ir                      11.3% and 15.4%         4.4% and 19.4%
+slack                   setup -255.8 ps SS,     setup -218.5 ps SS,
+                        -44.7 ps TT; hold       met at TT; hold met in
+                        -1.7 ps FF; shift hold  func; shift hold
+                        -77.1 ps                -73.5 ps
+electrical              161 slew pins, 183      1 slew pin (0.3223 ns),
+                        unbuffered ports        9 unbuffered ports
+clocks, sdc,            still running           not finished in 60 min
+constrained, exceptions
+======================= ======================= =======================
+
+The four audit checks share one timer run at SS, which had not finished
+after 60 minutes. ``signoff/iau.toml`` now sets ``patience = 6``. The early
+run on the placed design passes sdc, constrained and exceptions in CI, and
+the project's clock report passes on run 5, but neither stands in for these
+checks on the final layout.
+
+``make signoff`` was not run as one command. Its parts ran one by one as
+listed above.
+
 CI in a clean copy
 ------------------
 

@@ -1,6 +1,10 @@
 include = "signoff/iau.limits.toml"
 design = "design.json"
 
+# The constraint audit of the final layout took over an hour at SS while
+# other runs shared the machine.
+patience = 6
+
 # CI judges the routed DEF before fill with -D layout=build/flow/route.def.
 [vars]
 layout = "build/flow/final/iau.def"
