@@ -248,7 +248,8 @@ The four audit checks share one timer run at SS, which had not finished
 after 60 minutes. ``signoff/iau.toml`` now sets ``patience = 6``. The early
 run on the placed design passes sdc, constrained and exceptions in CI, and
 the project's clock report passes on run 5, but neither stands in for these
-checks on the final layout.
+checks on the final layout. A run of the four checks alone with the new
+patience was stopped unfinished after 36 minutes.
 
 ``make signoff`` was not run as one command. Its parts ran one by one as
 listed above.
