@@ -28,7 +28,7 @@ layout_stage = $(PNR_TOOL) -exit $(1) > $(2) 2>&1
 # so it runs in the real folder with copies of its inputs one level below.
 # REFERENCE names the reference that synthesis wrote in SYNTH_DIR, and
 # CONSTANTS, if given, holds inputs such as {scan_en: 0}.
-EQUIV_LIBS = $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # $(call reference_scan_off,OUT_FILE,ALU_LANES)
 # The routed netlist drives scan_out from the chains, which the RTL ties low,
@@ -73,3 +73,10 @@ scan_shift_sim = $(SIM_TOOL) sim -f $(1) --top scan_shift_tb -nospecify --thread
 
 # $(call bench_sim,FILE_LIST,TOP,PLUSARGS,LOG)
 bench_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --threads 4 $(3) > $(4) 2>&1
+
+# $(call netlist_sim,FILE_LIST,TOP,PLUSARGS,LOG[,SAIF,SCOPE,FROM_PS])
+# A netlist runs with the kit's cell models and without their specify blocks.
+# With SAIF given, the switching activity of the nets below SCOPE is written
+# there, counted from FROM_PS (ticks of 1 ps) to the end of the run.
+netlist_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --threads 4 -nospecify $(3) \
+  $(if $(5),--activity $(5) --activity-scope $(6) --activity-from $(7)) > $(4) 2>&1
