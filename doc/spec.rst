@@ -251,6 +251,52 @@ register costs an inverter unless it stores its complement, and because the
 line tags, the hold masks and the copies of a beat's operands in flight are
 larger than the plan estimated.
 
+Power grid
+----------
+
+The grid is built from the macro placement: M1 and M2 rails, M5 straps
+(0.12 um) every 10.24 um for each net with extra straps in the channels
+between the macro columns, M8 straps (0.072 um) and M9 straps (1.6 um).
+Every M5 strap lies in a free band between reserved M7 tracks and every M8
+strap between reserved M6 tracks, so no supply shape reaches a reserved
+track. The M8 straps can be no wider, and each M5 to M8 stack therefore has a
+single cut on V5, V6 and V7.
+
+The budget is 3% of 0.7 V, 21 mV on each rail. The power check of run 5 gives
+200.9 mW. Of this, 146.7 mW is in the 24 SRAMs, which are charged their
+Liberty power plus the specified 3 mW each, so 6.1 mW (8.7 mA) a macro, and
+54.2 mW (77 mA) is in the standard cells. We use the sign-off's resistances:
+
+======== ============== ======== ===============
+layer    ohm per square cut      ohm per cut
+======== ============== ======== ===============
+M1       1.268          V5       11.8
+M2       0.832          V6       8.2
+M5       0.463          V7       8.2
+M8, M9   0.401          V8       6.3
+======== ============== ======== ===============
+
+The SRAMs draw about five times the current per area of the logic, so they
+set the pitches. The worst case is a 16.72 um wide ``fakeram_256x128``, 84 um
+tall, that only one M5 strap of a net crosses. Its 8.7 mA leaves through
+84/p8 stacks of 28.2 ohm each, where p8 is the M8 pitch. We allow 8 mV for
+the stacks, which needs p8 of 2.7 um or less, so the M8 pitch is 2.56 um (ten
+reserved-track periods). Each M8 strap then carries 0.27 mA at 5.6 ohm/um,
+fed from M9 straps of its net on both sides. With M9 every 10.24 um a
+crossing midway between two of them sees 14 ohm, or 3.8 mV, so the M9 pitch
+stays at 10.24 um. The SRAM's own M4 pins reach M5 through at least 110 vias,
+which adds well under 1 mV.
+
+The rails are 0.018 um wide on both M1 and M2, 28 ohm/um together. Where
+rows stop at a macro halo or at the core edge a rail is fed from one side
+only. The strongest clock buffers draw about 75 uA, so a rail end 4 um from
+its strap drops 8.4 mV, and every channel gets a strap of each net within
+4 um of both of its edges. The SRAM terms and the rail terms do not fall on
+the same cells, so each stays within the budget with about 9 mV to spare.
+
+The sign-off feeds each M9 strap over its whole length, so the drop in M9
+and in the bumps of the parent is not part of this figure.
+
 Rules settled by the protocol models
 ------------------------------------
 

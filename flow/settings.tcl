@@ -55,12 +55,17 @@ set rail_layers {M1 M2}
 set strap_layer M5
 set strap_width 0.12
 set strap_pitch 10.24      ;# 40 reserved-track periods
+set rail_reach 4.0         ;# farthest rail end from a strap of its net
+set channel_strap_margin 0.2
+set channel_strap_gap 1.0
 set trunk_layer M8
 set trunk_width 0.072
-set trunk_pitch 10.24
+set trunk_pitch 2.56       ;# 10 reserved-track periods
 set top_layer M9
 set top_width 1.6
 set top_pitch 10.24
+set stack_cut_pitch {0.08 0.08}
+set top_cut_pitch {0.114 0.114}
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
