@@ -273,47 +273,62 @@ check-routed-fails:
 	  echo "the routed check passed negative slack that nothing lists"; exit 1; fi
 
 # IDLE POWER RATIO
-# The idle and workload runs of the testbench dump the design, each dump is
-# cut to the run's steady window and matched to the layout's pins, and the
-# router reports both at the typical corner. The ratio of standard-cell power
-# may be 15% at most. A placed layout can be given with POWER_SPEF empty.
-# The second target holds the RTL's clock gates open in the idle dump and
-# must see the check fail.
+# The idle and workload tests of the testbench run on the final netlist with
+# scan held off. A second run of each counts the switching of every net over
+# the test's steady window, each pin of the netlist takes its net's activity,
+# and the router reports both tests at the typical corner. The ratio of
+# standard-cell power may be 15% at most. A placed layout can be given with
+# POWER_SPEF empty and its own POWER_NETLIST. The second target holds the
+# RTL's clock gates open in the idle activity and must see the check fail.
 POWER_DIR ?= build/power
 POWER_LAYOUT ?= $(FLOW_DIR)/final/iau.def
 POWER_SPEF ?= $(FLOW_DIR)/final/iau_nom.spef
+POWER_NETLIST ?= $(FLOW_DIR)/final/iau.v
 BENCH_FILES := $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(["+incdir+" + d for d in b["inc"]] + b["files"]))')
-POWER_SIM_FILES = $(RTL_FILES) rtl/macros/fakeram7_64x256.sv $(KIT_MODELS) $(BENCH_FILES) flow/power_activity.sv
-POWER_MAP = python3 flow/power_activity.py --design design.json --def $(POWER_LAYOUT) \
-  $(foreach lef,$(wordlist 2,5,$(PLATFORM_LEFS)),--lef $(lef))
+POWER_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+POWER_SIM_FILES = $(PLATFORM_DIR)/verilog/fakeram_256x128.v rtl/macros/fakeram7_64x256.sv $(POWER_NETLIST) rtl/iau_pkg.sv \
+  $(BENCH_FILES) flow/power_activity.sv
+POWER_WINDOW_idle := --from-ns idle_start_ns --to-ns idle_end_ns
+POWER_WINDOW_workload := --from-ns steady_start_ns --to-ns steady_end_ns
+POWER_PINS = python3 flow/power_activity.py pins --design design.json --netlist $(POWER_NETLIST)
 POWER_RATIO = FLOW_LAYOUT=$(abspath $(POWER_LAYOUT)) FLOW_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) \
-  POWER_WORKLOAD_VCD=$(abspath $(POWER_DIR)/workload_pins.vcd)
+  POWER_WORKLOAD_SAIF=$(abspath $(POWER_DIR)/workload_pins.saif)
 .PHONY: power-ratio power-ratio-fails
-$(FLOW_DIR)/final/iau.def $(FLOW_DIR)/final/iau_nom.spef: $(FLOW_DIR)/final/iau.odb ;
+$(FLOW_DIR)/final/iau.def $(FLOW_DIR)/final/iau_nom.spef $(FLOW_DIR)/final/iau.v: $(FLOW_DIR)/final/iau.odb ;
 
-$(POWER_DIR)/%.vcd: $(filter-out +incdir+%,$(POWER_SIM_FILES)) design.json
+$(POWER_DIR)/files.f: $(POWER_CELL_MODELS) $(filter-out +incdir+%,$(POWER_SIM_FILES)) flow/power_activity.py design.json
 	mkdir -p $(POWER_DIR)
-	printf '%s\n' $(POWER_SIM_FILES) > $(POWER_DIR)/files.f
-	$(call bench_sim,$(POWER_DIR)/files.f,iau_tb,+test=$* +activity_vcd=$(abspath $@),$(POWER_DIR)/$*.log) || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
-	grep -x "BENCH PASS" $(POWER_DIR)/$*.log
+	python3 flow/power_activity.py models --out $(POWER_DIR)/cells $(POWER_CELL_MODELS) > $@.new
+	printf '%s\n' $(POWER_SIM_FILES) >> $@.new && mv $@.new $@
 
-power-ratio: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd $(POWER_LAYOUT) $(POWER_SPEF) flow/power_activity.py flow/power_ratio.tcl
-	$(POWER_MAP) --vcd $(POWER_DIR)/idle.vcd --log $(POWER_DIR)/idle.log --from-ns idle_start_ns --to-ns idle_end_ns --out $(POWER_DIR)/idle_pins.vcd
-	$(POWER_MAP) --vcd $(POWER_DIR)/workload.vcd --log $(POWER_DIR)/workload.log --from-ns steady_start_ns --to-ns steady_end_ns --out $(POWER_DIR)/workload_pins.vcd
-	$(POWER_RATIO) POWER_IDLE_VCD=$(abspath $(POWER_DIR)/idle_pins.vcd) POWER_OUT=$(abspath $(POWER_DIR)/report) \
+# The first run gives the verdict and the window, the second the activity.
+$(POWER_DIR)/%.saif: $(POWER_DIR)/files.f
+	rm -f $@
+	$(call netlist_sim,$<,iau_tb,+test=$*,$(POWER_DIR)/$*.log) || { tail -5 $(POWER_DIR)/$*.log; exit 1; }
+	grep -x "BENCH PASS" $(POWER_DIR)/$*.log
+	window=($$(python3 flow/power_activity.py window --log $(POWER_DIR)/$*.log $(POWER_WINDOW_$*))) || { echo "$${window[*]}"; exit 1; }; \
+	  $(call netlist_sim,$<,iau_tb,+test=$* +activity_end_ns=$${window[1]},$(POWER_DIR)/$*_window.log,$(abspath $@).new,iau_tb.dut,$${window[0]}) || \
+	  { tail -5 $(POWER_DIR)/$*_window.log; exit 1; }
+	grep "^ACTIVITY END" $(POWER_DIR)/$*_window.log && mv $@.new $@
+
+power-ratio: $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif $(POWER_LAYOUT) $(POWER_SPEF) flow/power_activity.py flow/power_ratio.tcl
+	$(POWER_PINS) --saif $(POWER_DIR)/idle.saif --log $(POWER_DIR)/idle.log $(POWER_WINDOW_idle) --out $(POWER_DIR)/idle_pins.saif
+	$(POWER_PINS) --saif $(POWER_DIR)/workload.saif --log $(POWER_DIR)/workload.log $(POWER_WINDOW_workload) --out $(POWER_DIR)/workload_pins.saif
+	$(POWER_RATIO) POWER_IDLE_SAIF=$(abspath $(POWER_DIR)/idle_pins.saif) POWER_OUT=$(abspath $(POWER_DIR)/report) \
 	  $(call layout_stage,flow/power_ratio.tcl,$(POWER_DIR)/power_ratio.log); status=$$?; \
 	  grep -E "^(layout|test|idle|workload|  |PASS|FAIL|Error)" $(POWER_DIR)/power_ratio.log; exit $$status
 
 power-ratio-fails: power-ratio
-	python3 tests/cases/power_gates_open.py $(POWER_DIR)/idle_pins.vcd $(POWER_DIR)/idle_gates_open.vcd
-	if $(POWER_RATIO) POWER_IDLE_VCD=$(abspath $(POWER_DIR)/idle_gates_open.vcd) POWER_OUT=$(abspath $(POWER_DIR)/broken) \
+	python3 tests/cases/power_gates_open.py --netlist $(POWER_NETLIST) $(POWER_DIR)/idle.saif $(POWER_DIR)/idle_gates_open.saif
+	$(POWER_PINS) --saif $(POWER_DIR)/idle_gates_open.saif --log $(POWER_DIR)/idle.log $(POWER_WINDOW_idle) --out $(POWER_DIR)/idle_gates_open_pins.saif
+	if $(POWER_RATIO) POWER_IDLE_SAIF=$(abspath $(POWER_DIR)/idle_gates_open_pins.saif) POWER_OUT=$(abspath $(POWER_DIR)/broken) \
 	  $(call layout_stage,flow/power_ratio.tcl,$(POWER_DIR)/power_ratio_broken.log); then \
-	  echo "the power ratio passed an idle dump with the RTL's clock gates held open"; exit 1; fi
+	  echo "the power ratio passed an idle activity with the RTL's clock gates held open"; exit 1; fi
 	grep -E "^FAIL" $(POWER_DIR)/power_ratio_broken.log
 
 # OWN REPORTS ON THE FINAL LAYOUT
 # Each runs once more on a copy broken on purpose, and must fail there.
-VT_MIX = python3 flow/vt_mix.py $(foreach lef,$(wordlist 2,3,$(PLATFORM_LEFS)) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(wordlist 4,9,$(PLATFORM_LEFS)),--lef $(lef))
+VT_MIX = python3 flow/vt_mix.py $(foreach lef,$(wordlist 2,9,$(PLATFORM_LEFS)),--lef $(lef))
 vt-mix: $(FLOW_DIR)/final/iau.odb flow/vt_mix.py
 	mkdir -p $(FLOW_DIR)/reports/final
 	$(VT_MIX) $(FLOW_DIR)/final/iau.def | tee $(FLOW_DIR)/reports/final/vt_mix.txt; exit $${PIPESTATUS[0]}

@@ -1,26 +1,24 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
-FLIP_FLOP = re.compile(r"^(S?DFF|SDF|ASYNC_DFF)")
-REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
-BIT = re.compile(r"^(.*)\[(\d+)\]$")
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)$")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\[\d+(?::\d+)?\]|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\S")
+NET_LINE = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$")
+DECLARATIONS = {"input", "output", "inout", "wire", "assign", "supply0", "supply1"}
+CLOCK_PINS = {"CLK", "clk"}
 CLOCK_TOLERANCE = 0.01
 
 
-class MappingError(Exception):
+class ActivityError(Exception):
     pass
 
 
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def escape(name):
-    return re.sub(r"([\[\]])", r"\\\1", name)
+def saif_name(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
 
 
 # BENCH LOG
@@ -36,349 +34,270 @@ def window_of(log_path, start, end):
                 figures[match.group(1)] = match.group(2)
             passed = passed or line == "BENCH PASS"
     if not passed:
-        raise MappingError("%s has no BENCH PASS line, so its dump is not used" % log_path)
+        raise ActivityError("%s has no BENCH PASS line, so its activity is not used" % log_path)
 
     def resolve(value):
         try:
             return float(value)
         except ValueError:
             if value not in figures:
-                raise MappingError("%s prints no FIGURE %s" % (log_path, value))
+                raise ActivityError("%s prints no FIGURE %s" % (log_path, value))
             return float(figures[value])
 
     window = resolve(start), resolve(end)
     if window[1] <= window[0]:
-        raise MappingError("empty window %.1f to %.1f ns" % window)
+        raise ActivityError("empty window %.1f to %.1f ns" % window)
     return window
 
 
-# LAYOUT
-def read_components(path):
-    components = []
-    inside = False
-    with open(path) as layout:
-        for line in layout:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                words = line.split()
-                if len(words) >= 3 and words[0] == "-":
-                    components.append((unescape(words[1]), words[2]))
-    if not components:
-        raise MappingError("no components in %s" % path)
-    return components
+# NETLIST
+def bits(name, bounds):
+    if bounds is None:
+        return [name]
+    high, low = (int(value) for value in bounds.strip("[]").split(":"))
+    step = -1 if high >= low else 1
+    return ["%s[%d]" % (name, index) for index in range(high, low + step, step)]
 
 
-def read_ports(path):
-    """Signal ports of a DEF; supply pins are left out."""
-    ports = []
-    inside = False
-    statement = ""
-    with open(path) as layout:
-        for line in layout:
-            if line.startswith("PINS"):
-                inside = True
-            elif line.startswith("END PINS"):
-                break
-            elif inside:
-                statement += line
-                if line.rstrip().endswith(";"):
-                    match = re.match(r"\s*- (\S+) ", statement)
-                    if match and not re.search(r"\+ USE (POWER|GROUND)", statement):
-                        ports.append(unescape(match.group(1)))
-                    statement = ""
-    if not ports:
-        raise MappingError("no pins in %s" % path)
-    return ports
+class Netlist:
+    """Port bits, the pins on each net and the master of each cell of one flat module."""
+
+    def __init__(self, path, top):
+        with open(path) as netlist:
+            text = netlist.read()
+        header = re.search(r"^\s*module\s+%s\b" % re.escape(top), text, re.M)
+        if not header:
+            raise ActivityError("no module %s in %s" % (top, path))
+        tokens = TOKEN.findall(text, header.end(), text.find("endmodule", header.end()))
+        self.ports = []
+        self.pins = {}
+        self.masters = {}
+        position = tokens.index(";") + 1
+        while position < len(tokens):
+            end = tokens.index(";", position)
+            statement = tokens[position:end]
+            position = end + 1
+            if statement[0] in DECLARATIONS:
+                if statement[0] == "assign":
+                    raise ActivityError("%s has an assign statement, which this reader does not follow" % path)
+                if statement[0] in ("input", "output", "inout"):
+                    bounds = statement[1] if statement[1].startswith("[") else None
+                    for name in statement[2 if bounds else 1:]:
+                        if name != ",":
+                            self.ports += bits(name.lstrip("\\"), bounds)
+                continue
+            self.instance(statement)
+        if not self.masters:
+            raise ActivityError("no cells in module %s of %s" % (top, path))
+
+    def instance(self, statement):
+        if len(statement) < 4 or statement[2] != "(" or statement[-1] != ")":
+            raise ActivityError("unreadable statement %s" % " ".join(statement[:8]))
+        name = statement[1].lstrip("\\")
+        self.masters[name] = statement[0]
+        index = 3
+        while index < len(statement) - 1:
+            if statement[index] == ",":
+                index += 1
+                continue
+            if statement[index] != "." or statement[index + 2] != "(":
+                raise ActivityError("unreadable connection of %s near %s" % (name, " ".join(statement[index:index + 4])))
+            pin = statement[index + 1]
+            close = statement.index(")", index + 3)
+            nets = self.expression(statement[index + 3:close], name)
+            if len(nets) == 1:
+                self.connect(nets[0], name, pin)
+            else:
+                for bit, net in zip(range(len(nets) - 1, -1, -1), nets):
+                    self.connect(net, name, "%s[%d]" % (pin, bit))
+            index = close + 1
+
+    @staticmethod
+    def expression(tokens, instance):
+        nets = []
+        for token in tokens:
+            if token in "{},":
+                continue
+            if token.startswith("["):
+                if not nets or ":" in token:
+                    raise ActivityError("unreadable bit select on %s" % instance)
+                nets[-1] += token
+            elif "'" in token:
+                nets.append(None)
+            else:
+                nets.append(token.lstrip("\\"))
+        return nets
+
+    def connect(self, net, instance, pin):
+        if net is not None:
+            self.pins.setdefault(net, []).append((instance, pin))
 
 
-def read_lef_pins(paths):
-    pins = {}
-    master = None
-    for path in paths:
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) == 2 and words[0] == "MACRO":
-                    master = words[1]
-                    pins[master] = set()
-                elif master and len(words) == 2 and words[0] == "PIN":
-                    pins[master].add(unescape(words[1]))
-    return pins
-
-
-# RTL DUMP
-class Signals:
-    """Variables of a VCD below one scope, by dotted name."""
+# ACTIVITY
+class Activity:
+    """Net durations of one scope of a SAIF file that the simulator wrote."""
 
     def __init__(self, path, scope):
-        self.path = path
-        self.by_name = {}
-        self.header_end = 0
+        self.nets = {}
+        self.duration = None
         self.timescale_ps = None
+        wanted = scope.split(".")
         stack = []
-        depth = len(scope.split("."))
-        with open(path) as dump:
-            for line in dump:
-                self.header_end += len(line)
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "$scope":
-                    stack.append(words[2])
-                elif words[0] == "$upscope":
-                    stack.pop()
-                elif words[0] == "$timescale":
-                    text = " ".join(words[1:])
-                    while "$end" not in text:
-                        following = next(dump)
-                        self.header_end += len(following)
-                        text += " " + following.strip()
-                    match = re.match(r"(\d+)\s*(fs|ps|ns)", text)
+        with open(path) as saif:
+            for line in saif:
+                line = line.strip()
+                if line.startswith("(INSTANCE "):
+                    stack.append(line.split(None, 1)[1].replace("\\", ""))
+                elif line == "(NET":
+                    stack.append(None)
+                elif line == ")":
+                    if stack:
+                        stack.pop()
+                elif line.startswith("(DURATION "):
+                    self.duration = int(line.split()[1].rstrip(")"))
+                elif line.startswith("(TIMESCALE "):
+                    match = re.match(r"\(TIMESCALE (\d+) ?(fs|ps|ns)\)", line)
                     if not match:
-                        raise MappingError("unreadable timescale %s" % text)
+                        raise ActivityError("unreadable %s" % line)
                     self.timescale_ps = int(match.group(1)) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3}[match.group(2)]
-                elif words[0] == "$var":
-                    here = ".".join(stack)
-                    if here != scope and not here.startswith(scope + "."):
-                        continue
-                    width, code, name = int(words[2]), words[3], words[4]
-                    high, low = width - 1, 0
-                    if len(words) > 6 and words[5].startswith("["):
-                        bounds = words[5].strip("[]").split(":")
-                        high, low = int(bounds[0]), int(bounds[-1])
-                    local = ".".join(stack[depth:] + [name])
-                    self.by_name.setdefault(local, (code, width, high, low))
-                elif words[0] == "$enddefinitions":
-                    break
-        if self.timescale_ps is None:
-            raise MappingError("no timescale in %s" % path)
-        if not self.by_name:
-            raise MappingError("no variable below scope %s in %s" % (scope, path))
-
-    def bit(self, name, index):
-        """(code, position in the value string, width) of one bit, or None."""
-        if name not in self.by_name:
-            return None
-        code, width, high, low = self.by_name[name]
-        if index is None:
-            return (code, 0, width) if width == 1 else None
-        if not min(high, low) <= index <= max(high, low):
-            return None
-        return code, (high - index) if high >= low else (index - high), width
+                elif stack == wanted + [None]:
+                    match = NET_LINE.match(line)
+                    if not match:
+                        raise ActivityError("unreadable net line %s" % line)
+                    self.nets[match.group(1).replace("\\", "")] = tuple(int(value) for value in match.groups()[1:])
+        if self.duration is None or self.timescale_ps is None:
+            raise ActivityError("%s gives no DURATION or TIMESCALE" % path)
+        if not self.nets:
+            raise ActivityError("no net below scope %s in %s" % (scope, path))
 
 
-# PIN MAP
-def pin_map(components, signals, lef_pins):
-    """(pin, code, position, width, inverted) for each layout pin that has a signal."""
-    pins = []
-    flops = 0
-    unmatched = []
-    for instance, master in components:
-        if FLIP_FLOP.match(master):
-            flops += 1
-            register = REGISTER_SUFFIX.sub("", instance)
-            match = BIT.match(register)
-            found = signals.bit(match.group(1), int(match.group(2))) if match else signals.bit(register, None)
-            if found is None:
-                unmatched.append(instance)
-                continue
-            output = "Q" if "Q" in lef_pins.get(master, ()) else "QN"
-            pins.append(("%s/%s" % (escape(instance), output),) + found + (output == "QN",))
+# PIN FILE
+def write_pins(netlist, activity, scope, out_path):
+    """Gives every pin the durations of its net, and returns the pins written."""
+    by_instance = {}
+    missing = []
+    for net, pins in netlist.pins.items():
+        if net not in activity.nets:
+            missing.append(net)
             continue
+        for instance, pin in pins:
+            by_instance.setdefault(instance, []).append((pin, activity.nets[net]))
+    for port in netlist.ports:
+        if port not in activity.nets:
+            missing.append(port)
+    if missing:
+        raise ActivityError("%d nets have no activity, first %s" % (len(missing), missing[0]))
 
-        # Cells that the RTL instantiates by name keep their pins' signals.
-        for pin in sorted(lef_pins.get(master, ())):
-            match = BIT.match(pin)
-            name = "%s.%s" % (instance, match.group(1) if match else pin)
-            found = signals.bit(name, int(match.group(2)) if match else None)
-            if found is not None:
-                pins.append(("%s/%s" % (escape(instance), pin),) + found + (False,))
-    return pins, flops, unmatched
+    def entry(name, durations):
+        return "(%s (T0 %d) (T1 %d) (TX %d) (TC %d))\n" % ((saif_name(name),) + durations)
+
+    written = 0
+    with open(out_path, "w") as out:
+        out.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN )\n(DIVIDER / )\n')
+        out.write("(TIMESCALE 1 ps)\n(DURATION %d)\n" % round(activity.duration * activity.timescale_ps))
+        scale = activity.timescale_ps
+        for part in scope.split("."):
+            out.write("(INSTANCE %s\n" % saif_name(part))
+        out.write("(NET\n")
+        for port in netlist.ports:
+            out.write(entry(port, tuple(round(value * scale) for value in activity.nets[port])))
+            written += 1
+        out.write(")\n")
+        for instance in sorted(by_instance):
+            out.write("(INSTANCE %s\n(NET\n" % saif_name(instance))
+            for pin, durations in by_instance[instance]:
+                out.write(entry(pin, tuple(round(value * scale) for value in durations)))
+                written += 1
+            out.write(")\n)\n")
+        out.write(")\n" * (len(scope.split(".")) + 1))
+    return written
 
 
-def port_map(ports, signals):
-    pins = []
-    for name in ports:
-        match = BIT.match(name)
-        found = signals.bit(match.group(1), int(match.group(2))) if match else signals.bit(name, None)
-        if found is None:
-            raise MappingError("port %s has no signal in the dump" % name)
-        pins.append((name if match else escape(name),) + found + (False,))
-    return pins
-
-
-# WINDOW
-def code_of(number):
-    text = ""
-    number += 1
-    while number:
-        number, digit = divmod(number - 1, 94)
-        text += chr(33 + digit)
-    return text
-
-
-class Window:
-    """Writes the pins' values from start to end, with time counted from start.
-
-    An unknown or floating value holds the pin's last known value, and a pin
-    that is unknown from the start reads 0 until it is first known. The RTL
-    gives unknowns to registers that were never loaded and to macro outputs
-    between reads, and neither switches the real cells.
-    """
-
-    def __init__(self, signals, pins, clocks):
-        self.signals = signals
-        self.pins = pins
-        self.by_code = {}
-        for number, (pin, code, position, width, inverted) in enumerate(pins):
-            self.by_code.setdefault(code, []).append((code_of(number), position, width, inverted))
-        self.clock_codes = {}
-        for name in clocks:
-            found = signals.bit(name, None)
-            if found is None:
-                raise MappingError("clock %s has no signal in the dump" % name)
-            self.clock_codes[found[0]] = name
-        self.rises = {name: [] for name in clocks}
-        self.toggles = 0
-        self.held = 0
-        self.never_known = 0
-
-    def value_of(self, text, position, width, inverted):
-        if len(text) < width:
-            text = (text[0] if text[0] in "xz" else "0") * (width - len(text)) + text
-        bit = text[position]
-        if bit not in "01":
-            return None
-        if inverted:
-            bit = "1" if bit == "0" else "0"
-        return bit
-
-    def write(self, start_ps, end_ps, out_path, scope):
-        current = {}
-        written = {}
-        changed = set()
-        scale = self.signals.timescale_ps
-        last_clock = {}
-
-        def flush(at, lines):
-            for code in changed:
-                for out_code, position, width, inverted in self.by_code[code]:
-                    bit = self.value_of(current[code], position, width, inverted)
-                    if bit is None:
-                        if out_code in written:
-                            self.held += 1
-                            continue
-                        bit = "0"
-                        self.never_known += 1
-                    if written.get(out_code) != bit:
-                        if out_code in written:
-                            self.toggles += 1
-                        written[out_code] = bit
-                        lines.append("%s%s\n" % (bit, out_code))
-            changed.clear()
-            if lines:
-                out.write("#%d\n" % at)
-                out.writelines(lines)
-
-        with open(self.signals.path) as dump, open(out_path, "w") as out:
-            out.write("$timescale 1ps $end\n")
-            for part in scope.split("."):
-                out.write("$scope module %s $end\n" % part)
-            for number, (pin, code, position, width, inverted) in enumerate(self.pins):
-                out.write("$var wire 1 %s %s $end\n" % (code_of(number), pin))
-            for _ in scope.split("."):
-                out.write("$upscope $end\n")
-            out.write("$enddefinitions $end\n")
-
-            dump.seek(self.signals.header_end)
-            time = 0
-            begun = False
-            finished = False
-            for line in dump:
-                head = line[0]
-                if head == "#":
-                    moment = int(line[1:]) * scale
-                    if begun:
-                        flush(round(time - start_ps), [])
-                    elif moment > start_ps:
-                        changed.update(code for code in self.by_code if code in current)
-                        flush(0, [])
-                        begun = True
-                    if moment > end_ps:
-                        finished = True
-                        break
-                    time = moment
-                    continue
-                if head in "01xzXZ":
-                    code = line[1:].strip()
-                    value = head.lower()
-                elif head in "bB":
-                    value, code = line[1:].split()
-                    value = value.lower()
-                else:
-                    continue
-                current[code] = value
-                if begun and code in self.by_code:
-                    changed.add(code)
-                if code in self.clock_codes:
-                    if value == "1" and last_clock.get(code) == "0" and time >= start_ps:
-                        self.rises[self.clock_codes[code]].append(time)
-                    last_clock[code] = value
-            if not finished:
-                raise MappingError("the dump ends at %.1f ns, before the window's end at %.1f ns" % (time / 1e3, end_ps / 1e3))
-            out.write("#%d\n" % round(end_ps - start_ps))
-        return [pin for number, (pin, code, position, width, inverted) in enumerate(self.pins) if code_of(number) not in written]
-
-    def clock_periods(self):
-        periods = {}
-        for name, rises in self.rises.items():
-            if len(rises) < 3:
-                raise MappingError("clock %s rises %d times in the window" % (name, len(rises)))
-            periods[name] = (rises[-1] - rises[0]) / (len(rises) - 1) / 1e3
-        return periods
+# CELL MODELS
+# The kit models only the regular-threshold cells. A cell of another
+# threshold has the same function, so each module is copied under its _L and
+# its _SL name. User primitives stay in the original file, where they are
+# defined once.
+def low_threshold_models(sources, out_dir):
+    os.makedirs(out_dir, exist_ok=True)
+    files = []
+    for source in sources:
+        with open(source) as model:
+            text = model.read()
+        text = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+        files.append(os.path.abspath(source))
+        for suffix, group in (("L", "_LVT_"), ("SL", "_SLVT_")):
+            copy = os.path.join(os.path.abspath(out_dir), os.path.basename(source).replace("_RVT_", group))
+            with open(copy, "w") as target:
+                target.write(re.sub(r"\b(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_%s" % suffix, text))
+            files.append(copy)
+    return files
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--vcd", required=True, help="RTL dump of the testbench")
-    parser.add_argument("--log", required=True, help="the same run's log")
-    parser.add_argument("--from-ns", dest="start", required=True, help="a time, or a FIGURE of the log")
-    parser.add_argument("--to-ns", dest="end", required=True, help="a time, or a FIGURE of the log")
-    parser.add_argument("--dut", default="iau_tb.dut", help="scope of the design in the dump")
-    parser.add_argument("--design", required=True, help="design.json, for the clocks and their periods")
-    parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--out", required=True)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    models = commands.add_parser("models", help="write low-threshold copies and list every model file")
+    models.add_argument("--out", required=True)
+    models.add_argument("source", nargs="+")
+
+    window = commands.add_parser("window", help="print the window's start in ps and its end in ns")
+    window.add_argument("--log", required=True)
+    window.add_argument("--from-ns", dest="start", required=True)
+    window.add_argument("--to-ns", dest="end", required=True)
+
+    pins = commands.add_parser("pins", help="give each pin of the netlist its net's activity")
+    pins.add_argument("--saif", required=True, help="net activity of the window, as the simulator wrote it")
+    pins.add_argument("--log", required=True, help="the full run's log")
+    pins.add_argument("--from-ns", dest="start", required=True, help="a time, or a FIGURE of the log")
+    pins.add_argument("--to-ns", dest="end", required=True, help="a time, or a FIGURE of the log")
+    pins.add_argument("--netlist", required=True)
+    pins.add_argument("--top", default="iau")
+    pins.add_argument("--scope", default="iau_tb.dut", help="instance of the netlist in the bench")
+    pins.add_argument("--design", required=True, help="design.json, for the clocks and their periods")
+    pins.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
+        if args.command == "models":
+            print("\n".join(low_threshold_models(args.source, args.out)))
+            return 0
+        start_ns, end_ns = window_of(args.log, args.start, args.end)
+        if args.command == "window":
+            print("%d %.3f" % (round(start_ns * 1e3), end_ns))
+            return 0
+
         with open(args.design) as design:
             clocks = {clock["port"]: clock["period_ns"] for clock in json.load(design)["clocks"]}
-        start_ns, end_ns = window_of(args.log, args.start, args.end)
-        signals = Signals(args.vcd, args.dut)
-        pins, flops, unmatched = pin_map(read_components(args.layout), signals, read_lef_pins(args.lef))
-        if unmatched:
-            raise MappingError("%d of %d flip-flops have no register in the dump, first %s" % (len(unmatched), flops, unmatched[0]))
-        pins += port_map(read_ports(args.layout), signals)
-        window = Window(signals, pins, clocks)
-        missing = window.write(start_ns * 1e3, end_ns * 1e3, args.out, args.dut)
-        if missing:
-            raise MappingError("%d pins have no value in the window, first %s" % (len(missing), missing[0]))
-        periods = window.clock_periods()
-    except (OSError, ValueError, KeyError, MappingError) as error:
+        activity = Activity(args.saif, args.scope)
+        length_ps = activity.duration * activity.timescale_ps
+        if abs(length_ps - (end_ns - start_ns) * 1e3) > 1.0:
+            raise ActivityError("the activity covers %.1f ns, the window %.1f to %.1f ns" % (length_ps / 1e3, start_ns, end_ns))
+        netlist = Netlist(args.netlist, args.top)
+        written = write_pins(netlist, activity, args.scope, args.out)
+    except (OSError, ValueError, KeyError, ActivityError) as error:
         print("ERROR %s" % error)
         return 2
 
-    print("window %.1f to %.1f ns, flip-flops %d, pins %d" % (start_ns, end_ns, flops, len(pins)))
-    print("toggles %d, unknown values held %d, pins unknown from the start %d" % (window.toggles, window.held, window.never_known))
+    # SUMMARY
+    unknown = [net for net in netlist.pins if activity.nets[net][2] == activity.duration]
+    partly = [net for net in netlist.pins if 0 < activity.nets[net][2] < activity.duration]
+    clock_nets = {net for net, pins in netlist.pins.items() if any(pin in CLOCK_PINS for instance, pin in pins)}
+    unknown_clocks = sorted(net for net in clock_nets if activity.nets[net][2] > 0)
+    print("window %.1f to %.1f ns, cells %d, nets %d, pins %d" % (start_ns, end_ns, len(netlist.masters), len(netlist.pins), written))
+    print("toggles %d, nets unknown throughout %d, unknown in part %d, clock nets %d"
+          % (sum(activity.nets[net][3] for net in netlist.pins), len(unknown), len(partly), len(clock_nets)))
     failed = False
-    for name, period in sorted(periods.items()):
-        print("clock %s period %.4f ns, constraint %.4f ns" % (name, period, clocks[name]))
-        if abs(period / clocks[name] - 1) > CLOCK_TOLERANCE:
-            print("ERROR clock %s runs at %.4f ns in the dump, not %.4f ns" % (name, period, clocks[name]))
+    if unknown_clocks:
+        print("ERROR %d clock nets are unknown in the window, first %s" % (len(unknown_clocks), unknown_clocks[0]))
+        failed = True
+    for name, period in sorted(clocks.items()):
+        toggles = activity.nets[name][3]
+        measured = 2 * length_ps / toggles / 1e3 if toggles else float("inf")
+        print("clock %s period %.4f ns, constraint %.4f ns" % (name, measured, period))
+        if abs(measured / period - 1) > CLOCK_TOLERANCE:
+            print("ERROR clock %s runs at %.4f ns in the window, not %.4f ns" % (name, measured, period))
             failed = True
     return 2 if failed else 0
 

@@ -1,12 +1,15 @@
-// Dumps the design for power analysis when +activity_vcd=FILE is given.
+// Ends the run at the close of the power window when +activity_end_ns=TIME is given.
+`timescale 1ns/1ps
+
 module power_activity;
 
-  string file;
+  realtime end_ns;
 
   initial begin
-    if ($value$plusargs("activity_vcd=%s", file)) begin
-      $dumpfile(file);
-      $dumpvars(0, iau_tb.dut);
+    if ($value$plusargs("activity_end_ns=%f", end_ns)) begin
+      #(end_ns);
+      $display("ACTIVITY END %0.3f", $realtime);
+      $finish;
     end
   end
 

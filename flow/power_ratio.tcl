@@ -2,15 +2,15 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 
 # INPUTS
-# One dump a test, each cut to its steady window, with names already matched
-# to the layout's pins.
+# One activity file a test, from the gate-level run over its steady window,
+# with every pin of the netlist given its net's activity.
 set layout $::env(FLOW_LAYOUT)
 set spef [expr {[info exists ::env(FLOW_SPEF)] ? $::env(FLOW_SPEF) : ""}]
-set dumps [list idle $::env(POWER_IDLE_VCD) workload $::env(POWER_WORKLOAD_VCD)]
+set activities [list idle $::env(POWER_IDLE_SAIF) workload $::env(POWER_WORKLOAD_SAIF)]
 set scope iau_tb/dut
 set ratio_limit 0.15
 set typical_libs [string map {_SS_ _TT_} $slow_libs]
-foreach path [concat $typical_libs [list $layout $spef] [dict values $dumps]] {
+foreach path [concat $typical_libs [list $layout $spef] [dict values $activities]] {
   if {$path ne "" && ![file readable $path]} {
     error "cannot read $path"
   }
@@ -24,16 +24,16 @@ proc say {line} {
   puts $::report $line
 }
 
-# Counts the variables that a dump declares.
-proc dump_pins {path} {
-  set dump [open $path]
+# Counts the pins that an activity file names.
+proc activity_pins {path} {
+  set file [open $path]
   set count 0
-  while {[gets $dump line] >= 0 && ![string match {$enddefinitions*} $line]} {
-    if {[string match {$var *} $line]} {
+  while {[gets $file line] >= 0} {
+    if {[string match {(* (T0 *) (T1 *) (TX *) (TC *))} $line]} {
       incr count
     }
   }
-  close $dump
+  close $file
   return $count
 }
 
@@ -74,23 +74,29 @@ if {$spef ne ""} {
 }
 say "layout [file tail $layout], $wires"
 
-# Every port takes its activity from the dump, so the general input setting
-# reaches only pins that nothing drives, such as scan inputs before the chains
-# are stitched. Those are held quiet rather than given the default activity.
+# Every pin on a net takes its activity from the file, so the general input
+# setting reaches only pins that nothing drives. Those are held quiet rather
+# than given the default activity.
 set_power_activity -input -activity 0 -duty 0
+
+# Each file must give every signal pin of the layout its own activity.
+with_output_to_variable sources {report_activity_annotation}
+if {![regexp -line {^unannotated\s+(\d+)} $sources -> layout_pins] || $layout_pins == 0} {
+  error "report_activity_annotation gave no count of the layout's pins: $sources"
+}
 
 # POWER BY TEST
 # Standard-cell power is the total less the macros' group.
 set power [dict create]
 say [format "%-9s %9s %11s %11s %11s %11s %11s" test pins total_mw macro_mw cells_mw clock_mw leakage_mw]
-foreach {test dump} $dumps {
-  set expected [dump_pins $dump]
-  with_output_to_variable annotation {read_vcd -scope $scope $dump}
+foreach {test activity} $activities {
+  set expected [activity_pins $activity]
+  with_output_to_variable annotation {read_saif -scope $scope $activity}
   if {![regexp {Annotated (\d+) pin activities} $annotation -> annotated]} {
-    error "$test: read_vcd gave no count of annotated pins: $annotation"
+    error "$test: read_saif gave no count of annotated pins: $annotation"
   }
-  if {$annotated != $expected || $expected == 0} {
-    error "$test: $annotated of the dump's $expected pins were found in the layout"
+  if {$annotated != $expected || $annotated != $layout_pins} {
+    error "$test: $annotated of the activity file's $expected pins were found, of the layout's $layout_pins"
   }
   with_output_to_variable table {report_power -digits 6}
   foreach group {Clock Macro Total} {
