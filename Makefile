@@ -107,30 +107,118 @@ gds: $(FLOW_DIR)/final/iau.gds
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, from
 # constraints without set_driving_cell, since a parent gives its own drivers.
+# The rules for ASAP7 hold one extraction model, so one nominal SPEF serves
+# every corner.
 HANDOFF_DIR := $(FLOW_DIR)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,iau.gds iau.lef iau_slow.lib iau_fast.lib iau_func.sdc iau_shift.sdc iau.v iau_nom.spef)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,iau.gds iau.lef $(HANDOFF_CORNERS:%=iau_%.lib) iau_func.sdc iau_shift.sdc iau.v iau_nom.spef)
+handoff_stage = FLOW_BUILD=$(abspath $(FLOW_DIR)) $(call layout_stage,$(1),$(2)) || { tail -20 $(2); exit 1; }
+final_input = $(HANDOFF_DIR)/inputs/$(1).sha256
+
+# LAYOUT STAMPS
+# The final layout and its GDS are brought up to date first, and a view is
+# redone only when the content of a file that it reads changes.
+$(HANDOFF_DIR)/inputs/%.sha256: FORCE | $(FLOW_DIR)/final/iau.odb $(FLOW_DIR)/final/iau.gds
+	@mkdir -p $(@D)
+	@[ -s $(FLOW_DIR)/final/$* ] || { echo "no $(FLOW_DIR)/final/$*: make final gds first"; exit 1; }
+	@sha256sum $(FLOW_DIR)/final/$* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(HANDOFF_DIR)/view_constraints/iau_func.sdc: $(CONSTRAINTS)
 	rm -rf $(@D) && mkdir -p $(@D) && cp constraints/* $(@D)/
 	sed -i '/^set_driving_cell/d' $(@D)/electrical.tcl
 	if grep -rq set_driving_cell $(@D); then echo "set_driving_cell left in the view constraints"; exit 1; fi
 
-$(HANDOFF_DIR)/iau.lef: $(FLOW_DIR)/final/iau.odb flow/handoff_lef.tcl
-	mkdir -p $(HANDOFF_DIR) && $(call layout_stage,flow/handoff_lef.tcl,$(HANDOFF_DIR)/lef.log) || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }
+$(HANDOFF_DIR)/iau.lef: $(call final_input,iau.odb) flow/handoff_lef.tcl
+	$(call handoff_stage,flow/handoff_lef.tcl,$(HANDOFF_DIR)/lef.log)
 
-$(HANDOFF_DIR)/iau_%.lib: $(FLOW_DIR)/final/iau.odb $(HANDOFF_DIR)/view_constraints/iau_func.sdc flow/handoff_liberty.tcl
-	mkdir -p $(HANDOFF_DIR) && HANDOFF_CORNER=$* $(call layout_stage,flow/handoff_liberty.tcl,$(HANDOFF_DIR)/liberty_$*.log) || { tail -20 $(HANDOFF_DIR)/liberty_$*.log; exit 1; }
+$(HANDOFF_DIR)/iau_%.lib: $(call final_input,iau.odb) $(call final_input,iau_nom.spef) $(HANDOFF_DIR)/view_constraints/iau_func.sdc \
+  flow/handoff_liberty.tcl flow/settings.tcl
+	HANDOFF_CORNER=$* $(call handoff_stage,flow/handoff_liberty.tcl,$(HANDOFF_DIR)/liberty_$*.log)
 
-$(HANDOFF_DIR)/iau_%.sdc: $(FLOW_DIR)/final/iau.odb flow/handoff_sdc.tcl $(CONSTRAINTS)
-	mkdir -p $(HANDOFF_DIR) && HANDOFF_MODE=$* $(call layout_stage,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*.log) || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+$(HANDOFF_DIR)/iau_%.sdc: $(call final_input,iau.odb) $(call final_input,iau_nom.spef) flow/handoff_sdc.tcl $(CONSTRAINTS)
+	HANDOFF_MODE=$* $(call handoff_stage,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*.log)
 
-$(HANDOFF_DIR)/iau.gds: $(FLOW_DIR)/final/iau.gds
-	mkdir -p $(@D) && cp $< $@
-$(HANDOFF_DIR)/iau.v $(HANDOFF_DIR)/iau_nom.spef: $(HANDOFF_DIR)/%: $(FLOW_DIR)/final/iau.odb
-	mkdir -p $(@D) && cp $(FLOW_DIR)/final/$* $@
+$(HANDOFF_DIR)/iau.gds $(HANDOFF_DIR)/iau.v $(HANDOFF_DIR)/iau_nom.spef: $(HANDOFF_DIR)/%: $(HANDOFF_DIR)/inputs/%.sha256
+	cp $(FLOW_DIR)/final/$* $@
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) check-lef check-liberty check-gds
 	ls -l $(HANDOFF_VIEWS)
+
+# VIEW CHECKS
+# Each view is held against the layout that it came from. The -fails targets
+# run each check on a copy broken on purpose, and must see it fail there.
+.PHONY: check-lef check-lef-fails check-liberty check-liberty-fails check-gds check-gds-fails
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+
+# Pins and obstructions of the abstract against the final DEF.
+LEF_CHECK = python3 checks/lef_pins.py --def $(FLOW_DIR)/final/iau.def --tech-lef $(word 1,$(PLATFORM_LEFS)) \
+  $(foreach lef,$(wordlist 2,9,$(PLATFORM_LEFS)),--cell-lef $(lef))
+
+check-lef: $(HANDOFF_DIR)/iau.lef $(call final_input,iau.def) checks/lef_pins.py
+	mkdir -p $(HANDOFF_CHECKS)
+	$(LEF_CHECK) --lef $(HANDOFF_DIR)/iau.lef | tee $(HANDOFF_CHECKS)/lef.txt; exit $${PIPESTATUS[0]}
+
+check-lef-fails: $(HANDOFF_DIR)/iau.lef $(call final_input,iau.def)
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 tests/cases/break_lef.py $(HANDOFF_DIR)/iau.lef $(HANDOFF_CHECKS)/broken.lef
+	if $(LEF_CHECK) --lef $(HANDOFF_CHECKS)/broken.lef > $(HANDOFF_CHECKS)/lef_broken.txt; then \
+	  echo "the LEF check passed a broken abstract"; exit 1; fi
+	for check in "pin names" "pin sides" "pin layers" "pin shapes" "obstructions: M9" "obstructions: M6: 1 of"; do \
+	  grep -E "^FAIL $$check" $(HANDOFF_CHECKS)/lef_broken.txt || { echo "no FAIL line for $$check"; exit 1; }; done
+
+# Port slacks of each corner's view, alone in a top of the same ports, against
+# the flat layout at that corner, both under the view constraints. The view
+# is held to the flat run without CRPR, which it cannot carry. 2 ps covers
+# the interpolation in its tables (1.4 ps at most on run 5, at SS).
+SLACK_TOLERANCE := 2
+# $(call port_slack,SIDE,CORNER,TABLE,INPUTS)
+port_slack = CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_SDC=$(HANDOFF_DIR)/view_constraints/iau_func.sdc $(4) \
+  $(call layout_stage,checks/port_slack.tcl,$(basename $(3)).log) || { tail -20 $(basename $(3)).log; exit 1; }
+SLACK_COMPARE = python3 checks/port_slack_compare.py --tolerance $(SLACK_TOLERANCE)
+.PRECIOUS: $(HANDOFF_CHECKS)/flat_%.txt $(HANDOFF_CHECKS)/model_%.txt
+
+$(HANDOFF_CHECKS)/flat_%.txt: $(call final_input,iau.odb) $(call final_input,iau_nom.spef) \
+  $(HANDOFF_DIR)/view_constraints/iau_func.sdc checks/port_slack.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(call port_slack,flat,$*,$@,CHECK_LAYOUT=$(FLOW_DIR)/final/iau.odb CHECK_SPEF=$(FLOW_DIR)/final/iau_nom.spef)
+
+$(HANDOFF_CHECKS)/model_%.txt: $(HANDOFF_DIR)/iau_%.lib $(HANDOFF_CHECKS)/flat_%.txt $(HANDOFF_DIR)/iau.v checks/port_slack.tcl
+	$(call port_slack,model,$*,$@,CHECK_LIB=$< CHECK_FLAT=$(HANDOFF_CHECKS)/flat_$*.txt CHECK_NETLIST=$(HANDOFF_DIR)/iau.v)
+
+check-liberty-%: $(HANDOFF_CHECKS)/model_%.txt checks/port_slack_compare.py
+	$(SLACK_COMPARE) --corner $* --flat $(HANDOFF_CHECKS)/flat_$*.txt --model $< | tee $(HANDOFF_CHECKS)/liberty_$*.txt; \
+	  exit $${PIPESTATUS[0]}
+check-liberty: $(HANDOFF_CORNERS:%=check-liberty-%)
+
+# The broken copy of the SS view has rsp_data[0] 20 ps early and req_addr[0]
+# needing 20 ps more setup.
+check-liberty-fails: $(HANDOFF_DIR)/iau_ss.lib $(HANDOFF_CHECKS)/flat_ss.txt $(HANDOFF_DIR)/iau.v
+	python3 tests/cases/break_liberty.py $(HANDOFF_DIR)/iau_ss.lib $(HANDOFF_CHECKS)/broken_ss.lib
+	$(call port_slack,model,ss,$(HANDOFF_CHECKS)/model_broken.txt,CHECK_LIB=$(HANDOFF_CHECKS)/broken_ss.lib \
+	  CHECK_FLAT=$(HANDOFF_CHECKS)/flat_ss.txt CHECK_NETLIST=$(HANDOFF_DIR)/iau.v)
+	if $(SLACK_COMPARE) --corner ss --flat $(HANDOFF_CHECKS)/flat_ss.txt --model $(HANDOFF_CHECKS)/model_broken.txt \
+	  > $(HANDOFF_CHECKS)/liberty_broken.txt; then echo "the Liberty check passed a view with two arcs 20 ps off"; exit 1; fi
+	for port in 'rsp_data\[0\] max' 'rsp_data\[0\] min' 'req_addr\[0\] max'; do \
+	  grep -E "^FAIL port $$port" $(HANDOFF_CHECKS)/liberty_broken.txt || { echo "no FAIL line for $$port"; exit 1; }; done
+
+# Top cell, and every placed master merged: equal to the kit's layout, or
+# empty where the kit draws none (the SRAMs).
+GDS_CHECK = python3 checks/gds_cells.py --def $(FLOW_DIR)/final/iau.def --top iau \
+  $(foreach gds,$(wildcard $(PLATFORM_DIR)/gds/*.gds),--kit-gds $(gds))
+
+check-gds: $(HANDOFF_DIR)/iau.gds $(call final_input,iau.def) checks/gds_cells.py
+	mkdir -p $(HANDOFF_CHECKS)
+	$(GDS_CHECK) --gds $(HANDOFF_DIR)/iau.gds | tee $(HANDOFF_CHECKS)/gds.txt; exit $${PIPESTATUS[0]}
+
+check-gds-fails: $(HANDOFF_DIR)/iau.gds $(call final_input,iau.def)
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 tests/cases/break_gds.py $(HANDOFF_DIR)/iau.gds $(HANDOFF_CHECKS)/broken.gds iau
+	if $(GDS_CHECK) --gds $(HANDOFF_CHECKS)/broken.gds > $(HANDOFF_CHECKS)/gds_broken.txt; then \
+	  echo "the GDS check passed a broken layout"; exit 1; fi
+	for check in "top cell" "cell names" "empty cells" "cell layouts" "instances"; do \
+	  grep -E "^FAIL $$check" $(HANDOFF_CHECKS)/gds_broken.txt || { echo "no FAIL line for $$check"; exit 1; }; done
+	rm $(HANDOFF_CHECKS)/broken.gds
 
 # REPORTS
 $(FLOW_DIR)/reports/%/summary.txt: $(FLOW_DIR)/%.odb flow/report_timing.tcl
@@ -361,7 +449,7 @@ clock-report-fails: $(FLOW_DIR)/final/iau.odb
 # Outside CI: the whole flow to GDS, the hand-off views, the sign-off command
 # in both modes at every corner, and the project's own reports.
 signoff: handoff equivalence-final vt-mix vt-mix-fails clock-report clock-report-fails power-ratio power-ratio-fails \
-  xcheck scan-shift
+  xcheck scan-shift check-lef-fails check-liberty-fails check-gds-fails
 	signoff run signoff/iau.toml -j 4
 
 # CI runs the flow through detailed routing, with the checks on each stage.

@@ -1,14 +1,15 @@
 source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
 set corner $::env(HANDOFF_CORNER)
 
 # CORNER LIBRARIES
-# The fast view takes the FF libraries of the same Vt groups. The macros have
-# one view only, which serves both corners.
-switch -- $corner {
-  slow { set libs $slow_libs }
-  fast { set libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }] }
-  default { error "no corner $corner: slow or fast" }
+# Each corner takes the kit's libraries of the same Vt groups, found by the
+# process letters in their names. The macros have one view only, which
+# serves every corner.
+if {$corner ni {ss tt ff}} {
+  error "no corner $corner: ss, tt or ff"
 }
+set libs [lmap lib $slow_libs { string map [list _SS_ _[string toupper $corner]_] $lib }]
 foreach lib $libs {
   if {![file exists $lib]} {
     error "no library $lib for corner $corner"
