@@ -243,6 +243,27 @@ $(FLOW_DIR)/reports/%/corners.txt: $(FLOW_DIR)/%.odb flow/eco_timing.tcl flow/ec
 	cat $@
 corners-%: $(FLOW_DIR)/reports/%/corners.txt ;
 
+# The known risks' figures on the final layout, and once more on the routed
+# database with the final SPEF, where they must fail for wires that the
+# parasitics do not match.
+.PHONY: risk-report risk-report-fails pin-map
+risk-report: $(FLOW_DIR)/final/iau.odb flow/risk_report.tcl
+	FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) \
+	  $(call layout_stage,flow/risk_report.tcl,$(FLOW_DIR)/risk_report.log) || { tail -20 $(FLOW_DIR)/risk_report.log; exit 1; }
+	cat $(FLOW_DIR)/reports/risks/risks.txt
+
+risk-report-fails: $(FLOW_DIR)/final/iau.odb $(FLOW_DIR)/route.odb
+	rm -rf $(FLOW_DIR)/broken_risks && mkdir -p $(FLOW_DIR)/broken_risks && cp -r $(FLOW_DIR)/rules $(FLOW_DIR)/broken_risks/
+	if FLOW_BUILD=$(abspath $(FLOW_DIR))/broken_risks FLOW_LAYOUT=$(abspath $(FLOW_DIR)/route.odb) \
+	  FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) $(call layout_stage,flow/risk_report.tcl,$(FLOW_DIR)/risk_report_broken.log); then \
+	  echo "the risk report ran on a layout that its parasitics do not match"; exit 1; fi
+	tail -3 $(FLOW_DIR)/risk_report_broken.log
+
+# Pin, supply and free track tables of the final layout for the integration
+# notes.
+pin-map: $(FLOW_DIR)/final/iau.odb flow/pin_map.py
+	for table in pins supply tracks; do python3 flow/pin_map.py $(FLOW_DIR)/final/iau.def --table $$table || exit 1; done
+
 # Routed netlist, taps left out.
 $(FLOW_DIR)/route.v: $(FLOW_DIR)/route.odb flow/write_netlist.tcl
 	FLOW_STAGE=route $(call layout_stage,flow/write_netlist.tcl,$(FLOW_DIR)/netlist_route.log) || { tail -20 $(FLOW_DIR)/netlist_route.log; exit 1; }

@@ -1,80 +1,501 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the 16 copies of ``iau``
-beside the L2 slices. The ports and their behaviour are given in
-``interface.rst``.
+The block ``iau`` is one hard layout that the chip places 16 times, once
+beside each L2 slice. These notes give what the chip team needs to place,
+connect and clock the copies. The ports and their behaviour are specified in
+the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
+specification, section Clocks, resets and modes.
 
-Placement and pins
-------------------
+Every figure here comes from the layout of run 5 of the first full pass
+(run record First full pass to GDS) and says so. We keep each figure in a
+table so that it can be replaced by the release run's.
 
-All 16 instances use one layout. Request and response pins lie on the west
-edge in lane order, the L2 channels on the east edge in dword order, the ring
-on the north edge and the clocks, resets and test pins on the south edge. The
-core clock enters at the middle of the south edge. Signals use M1 to M7, and
-the block's supply pins are its M8 and M9 straps. Every fourth M6 and M7
-track across the block is kept free for the chip's repeatered global routes.
+Outline and pins
+----------------
 
-Clocks and resets
------------------
+The die is 256.230 um wide and 410.130 um high, with the origin at its lower
+left corner. Signals use M1 to M7, and the supply pins are the M8 and M9
+straps. The pins are laid out by the data flow:
 
-``clk`` and ``ring_clk`` are asynchronous. The block's port budgets count
-from the mean clock arrival at its port registers, so the chip's clock tree
-must deliver ``clk`` to the block's clock pin with the latency that the
-chip-level timing assumes for the request and L2 channels.
+- The request and response pins lie on the west edge, lane by lane. Each
+  lane has its ``req_mask`` bit and its two status bits, then its 32 bits of
+  address, operand, compare value and old value interleaved bit by bit.
+  Lanes 0 to 7 lie south of the channel's control pins and lanes 8 to 15
+  north of them.
+- The L2 pins lie on the east edge, dword by dword, with write-back and fill
+  data bits alternating and the control pins of both channels in the middle.
+- The ring pins lie on the north edge above the residency logic, with
+  ``ring_clk`` in their middle.
+- ``clk``, the resets and the test pins lie on the south edge, with the scan
+  inputs over the west half and the scan outputs over the east half.
 
-The far ends of the response channel and of both L2 channels must be reset
-with the core, because both sides restart their credit counts. The ring may
-be reset alone. A ring reset must last at least two ``ring_clk`` cycles.
-``test_mode`` and ``scan_en`` must be held at 0 in operation.
+Every pin is a minimum shape that touches the die edge: 0.084 by 0.024 um on
+M4, 0.024 by 0.084 um on M5 and 0.032 by 0.070 um for ``clk`` on M7. The
+table below is printed by ``python3 flow/pin_map.py build/flow/final/iau.def``
+from the final DEF of run 5. Positions are pin centres along the edge, y on
+the west and east edges and x on the north and south edges, in um from the
+lower left corner.
 
-Ring
-----
+===== ===== ========================== ==== ======== =======
+edge  layer port                       pins first um last um
+===== ===== ========================== ==== ======== =======
+west  M4    ``req_mask[0:7]``          8    9.996    178.428
+west  M4    ``rsp_status[0:15]``       16   10.188   178.812
+west  M4    ``req_addr[0:255]``        256  10.572   201.756
+west  M4    ``req_operand[0:255]``     256  10.716   201.948
+west  M4    ``req_compare[0:255]``     256  10.908   202.140
+west  M4    ``rsp_data[0:255]``        256  11.100   202.332
+west  M4    ``req_valid``              1    202.476  202.476
+west  M4    ``req_ready``              1    202.668  202.668
+west  M4    ``req_op[0:3]``            4    202.860  203.436
+west  M4    ``req_rid[0:4]``           5    203.580  204.348
+west  M4    ``req_tag[0:7]``           8    204.492  205.788
+west  M4    ``rsp_valid``              1    205.980  205.980
+west  M4    ``rsp_tag[0:7]``           8    206.172  207.468
+west  M4    ``rsp_credit``             1    207.660  207.660
+west  M4    ``req_mask[8:15]``         8    207.804  376.236
+west  M4    ``rsp_status[16:31]``      16   207.996  376.620
+west  M4    ``req_addr[256:511]``      256  208.380  399.564
+west  M4    ``req_operand[256:511]``   256  208.572  399.756
+west  M4    ``req_compare[256:511]``   256  208.716  399.948
+west  M4    ``rsp_data[256:511]``      256  208.908  400.140
+east  M4    ``l2_req_data[0:511]``     512  9.996    200.796
+east  M4    ``l2_fill_data[0:511]``    512  10.188   200.940
+east  M4    ``l2_req_valid``           1    201.132  201.132
+east  M4    ``l2_req_write``           1    201.324  201.324
+east  M4    ``l2_req_id[0:5]``         6    201.516  202.476
+east  M4    ``l2_req_line[0:25]``      26   202.620  207.324
+east  M4    ``l2_req_credit``          1    207.516  207.516
+east  M4    ``l2_fill_valid``          1    207.660  207.660
+east  M4    ``l2_fill_id[0:5]``        6    207.852  208.812
+east  M4    ``l2_fill_credit``         1    209.004  209.004
+east  M4    ``l2_req_data[512:1023]``  512  209.196  399.948
+east  M4    ``l2_fill_data[512:1023]`` 512  209.340  400.140
+north M5    ``ring_in_valid``          1    21.132   21.132
+north M5    ``ring_in_data[0:15]``     16   22.092   36.492
+north M5    ``ring_rst_n``             1    37.452   37.452
+north M5    ``ring_clk``               1    38.412   38.412
+north M5    ``ring_node_id[0:3]``      4    39.372   42.252
+north M5    ``ring_out_valid``         1    43.212   43.212
+north M5    ``ring_out_data[0:15]``    16   44.172   58.572
+south M5    ``scan_in[0:15]``          16   9.996    118.092
+south M5    ``rst_n``                  1    124.284  124.284
+south M5    ``test_mode``              1    126.204  126.204
+south M5    ``scan_en``                1    130.044  130.044
+south M5    ``scan_out[0:15]``         16   138.108  246.252
+south M7    ``clk``                    1    128.080  128.080
+===== ===== ========================== ==== ======== =======
 
-The 16 copies and the ring master form one daisy chain on ``ring_clk``. Each
-copy needs its own ``ring_node_id`` strap. The ring master keeps at most one
-request on the ring at a time.
+Tracks kept for the chip
+------------------------
+
+Every fourth M6 and M7 track, counted from the first track of each grid
+(tracks 3, 7, 11 and so on), is kept free over the whole block for the
+chip's repeatered global routes. The M6 tracks run horizontally at
+y = 0.016 + 0.064 n um and the M7 tracks vertically at x = 0.016 + 0.064 n
+um. Each kept track carries a routing blockage exactly one minimum wire wide
+across the die, which the router, the power grid and every later repair
+respect, and the routed rule report of run 5 counts no signal shape on one.
+The block still uses the tracks beside each kept track, so a chip wire on a
+kept track must be of minimum width (0.032 um).
+
+The table is printed by ``python3 flow/pin_map.py build/flow/final/iau.def
+--table tracks`` from the blockages and tracks of the final DEF of run 5.
+
+===== ========== ============== ========= ===================== ======== ======== ======= ========
+layer direction  track pitch um kept free which                 width um first um last um pitch um
+===== ========== ============== ========= ===================== ======== ======== ======= ========
+M6    horizontal 0.064          1602      every 4, from track 3 0.032    0.208    410.064 0.256
+M7    vertical   0.064          1001      every 4, from track 3 0.032    0.208    256.208 0.256
+===== ========== ============== ========= ===================== ======== ======== ======= ========
+
+The block's own clock trunks also run on M6 and M7, at twice the minimum
+spacing, between the kept tracks.
+
+The abstract (``iau.lef``, see Hand-off views) blocks M6 and M7 over the
+whole block except for an opening at each kept track, one wire wide plus
+the layer's minimum spacing (0.032 um) on either side, so a chip router that
+reads only the abstract sees the kept tracks. ``make check-lef`` holds each
+opening against the blockages of the final DEF.
+
+Clocks
+------
+
+=============== ====== ===== ============= =======================
+port            edge   layer position      period
+=============== ====== ===== ============= =======================
+``clk``         south  M7    x 128.080 um  0.900 ns, core
+``ring_clk``    north  M5    x 38.412 um   4.000 ns, register ring
+=============== ====== ===== ============= =======================
+
+``clk`` enters on M7, on the track midway between two kept tracks, so that
+the block's trunk never drops below M6. ``clk`` and ``ring_clk`` are
+asynchronous to each other.
+
+The insertion delay from each clock pin to the registers of run 5, from the
+final layout with its nominal extraction (``make clock-report``, written to
+``build/flow/reports/clocks/``), is:
+
+============ ====== ====== ======== ========= ======== ==========
+clock        corner sinks  min ps   mean ps   max ps   spread ps
+============ ====== ====== ======== ========= ======== ==========
+``clk``      SS     27,235 378.8    405.5     498.0    119.1
+``clk``      FF     27,235 219.9    242.9     284.4    64.6
+``ring_clk`` SS     86     162.3    167.6     176.2    13.9
+``ring_clk`` FF     86     99.6     102.9     107.9    8.3
+============ ====== ====== ======== ========= ======== ==========
+
+The block's port budgets count from the mean clock arrival at its
+registers, not from the clock pin. The chip therefore times its side of
+each channel against the arrival at the ``clk`` pin plus the mean insertion
+delay above (405.5 ps at SS and 242.9 ps at FF in run 5).
+
+The registers that an interface's inputs feed, and those that drive its
+outputs, must lie within the larger of 5% of their clock's period and 30 ps
+of that clock's mean arrival, at both corners. This window is 45 ps on
+``clk`` and 200 ps on ``ring_clk``. ``flow/clock_report.tcl`` checks it on
+each layout and fails on a register outside it. In run 5 the worst port
+registers lie at these offsets from the mean:
+
+============== ============ ========= ========== ========== =======
+interface      clock        registers SS ps      FF ps      window
+============== ============ ========= ========== ========== =======
+request        ``clk``      3,208     -24.6      -21.0      45 ps
+response       ``clk``      559       +28.2      -17.8      45 ps
+L2 request     ``clk``      1,063     -11.9      +10.0      45 ps
+L2 fill        ``clk``      2,132     +36.0      +30.4      45 ps
+ring in        ``ring_clk`` 68        +8.6       +5.0       200 ps
+ring out       ``ring_clk`` 17        -5.3       -3.0       200 ps
+============== ============ ========= ========== ========== =======
+
+Nothing in the flow aims the tree at this window, so a later layout can miss
+it although run 5 meets it.
+
+Resets
+------
+
+Each domain has a synchronous active-low reset, taken through a two-flop
+synchronizer in its own clock (``rtl/iau_reset_sync.sv``), because the
+ASAP7 scan flops have no asynchronous reset. A reset therefore acts only
+while its clock runs, two cycles after the port falls, and ends two cycles
+after the port rises. What each reset does alone is specified in the
+Pintle-IAU interface, section Resets:
+
+============== ============ ================================ ===============================
+reset          clock        clears                           keeps running
+============== ============ ================================ ===============================
+``rst_n``      ``clk``      core registers, the core side of the ring, which answers core
+                            the ring crossing, the line      register accesses with the
+                            buffer (without write-back), the error flag until the sweep
+                            resource table, then every       has ended
+                            bitmap and counter word in a
+                            sweep of 256 cycles
+``ring_rst_n`` ``ring_clk`` the ring node and the ring side  the core, with its resource
+                            of the crossing; a frame in      table and counters
+                            passage is lost
+============== ============ ================================ ===============================
+
+``req_ready`` stays 0 from a core reset until its sweep has ended, and no
+credit of any channel is returned in that time. The far ends of the response
+channel and of both L2 channels must be reset with the core, because both
+sides start their credit counts again. A ring reset must be held for at
+least two ``ring_clk`` cycles (8 ns).
+
+After power-up we expect this sequence:
+
+1. ``test_mode`` and ``scan_en`` are held at 0.
+2. ``clk`` and ``ring_clk`` run while ``rst_n`` and ``ring_rst_n`` are held
+   low, ``ring_rst_n`` for at least two ``ring_clk`` cycles. The testbench
+   holds both from time 0, releases ``ring_rst_n`` after 8 ``ring_clk``
+   cycles and ``rst_n`` 12 ``clk`` cycles later.
+3. The requester's response credit counter, the L2 slice's request and fill
+   credit counters and their channel logic leave reset with ``rst_n``. The
+   block then holds 16 response credits and 8 L2 request credits, and the
+   L2 slice holds 2 fill credits.
+4. ``req_ready`` rises once the sweep has ended, two synchronizer cycles
+   and 256 sweep cycles after ``rst_n`` rises, and the first beat offered
+   then is taken.
+5. The ring master writes the resource table once the sweep has ended, since
+   an access to a core register before then answers with the error flag.
+   ``NODE_ID`` can be read as soon as the ring reset has ended. Every tile
+   reads as not resident after a core reset, so software maps the resident
+   tiles with MAP beats before it sends atomics.
+
+Either reset may be released first, since each domain's reset alone is
+specified.
+
+Register ring
+-------------
+
+The 16 copies and the ring master form one daisy chain on ``ring_clk``: the
+master's output feeds ``ring_in`` of the first copy, each copy's
+``ring_out`` feeds the next copy's ``ring_in``, and the last copy's
+``ring_out`` returns to the master. The master keeps at most one request on
+the ring at a time, so a response never meets another frame at a node.
+
+Each copy needs its own ``ring_node_id``, a 4-bit strap tied to a constant,
+so the 16 copies take the values 0 to 15. A copy answers only requests to its
+own node and passes every other frame one ``ring_clk`` cycle later, and its
+``NODE_ID`` register reads 0xA70 in bits [15:4] and the strap in bits [3:0].
+
+The ring ports are budgeted at 2.0 ns of the 4 ns ring period on each side,
+with every ring output driven from a register and every ring input sampled
+by one. The hop from one copy's ``ring_out`` to the next copy's ``ring_in``,
+with the ``ring_clk`` skew between the two copies, must be timed at chip
+level with the hand-off timing views.
 
 Power
 -----
 
-Static IR drop is judged with each SRAM at 3 mW and all active, and the
-whole 3% limit of the requirements belongs to this level, so the chip grid
-above the block's M9 straps must add nothing that the chip budget does not
-already carry.
+The block's supply pins are its M8 and M9 straps over the whole core, and
+the chip's grid connects to the M9 straps from above. The table is printed
+by ``python3 flow/pin_map.py build/flow/final/iau.def --table supply`` from
+the final DEF of run 5. Positions are strap centres, x for vertical straps
+and y for horizontal ones.
+
+======= ===== ========== ====== ======== ======== ======= ========
+net     layer direction  straps width um first um last um pitch um
+======= ===== ========== ====== ======== ======== ======= ========
+``VDD`` M8    horizontal 39     0.072    9.808    398.928 10.240
+``VDD`` M9    vertical   24     1.600    9.840    245.360 10.240
+``VSS`` M8    horizontal 40     0.072    4.688    404.048 10.240
+``VSS`` M9    vertical   25     1.600    4.720    250.480 10.240
+======= ===== ========== ====== ======== ======== ======= ========
+
+The grid of run 5, as ``flow/settings.tcl`` (section POWER GRID) and
+``flow/grid.tcl`` build it, is:
+
+===== ===================== ======== ======== ===========================================
+layer use                   width um pitch um placement
+===== ===================== ======== ======== ===========================================
+M1    rails                 0.018    0.270    on the row boundaries, VDD and VSS alternating
+M2    rails                 0.018    0.270    on the row boundaries, VDD and VSS alternating
+M5    vertical straps       0.120    10.24    VDD and VSS 5.12 um apart, each centred
+                                              between two kept M7 tracks
+M8    horizontal straps     0.072    10.24    VDD and VSS 5.12 um apart, each centred
+                                              between two kept M6 tracks
+M9    vertical straps       1.600    10.24    VDD and VSS 5.12 um apart
+===== ===================== ======== ======== ===========================================
+
+The grid is being redesigned, because regular M5 straps that fall into the
+keep-outs of the SRAM columns leave the channels between the columns with
+short VSS strap pieces only. This table and the supply pin table will
+change with it.
+
+The specification limits static IR drop to 3% of the supply on each rail,
+with each SRAM at 3 mW and all of them active. Sign-off feeds each supply
+net at the block's M9 pins and holds the drop below them to the whole 3%,
+so the drop in the chip's grid down to the M9 straps comes on top. Run 5
+fails the limit on both rails and uses more than the whole budget by
+itself:
+
+===== ============= ======= ========================================= ======
+rail  drop          limit   worst place                               result
+===== ============= ======= ========================================= ======
+VDD   4.43% (31 mV) 3%      (120.6, 161.5) um                         fail
+VSS   19.42%        3%      (73.0, 237.9) um, the channel between the fail
+      (136 mV)              counter SRAM column and the first op
+                            queue column
+===== ============= ======= ========================================= ======
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
-1,707 or 1,708 flip-flops each, shifted on ``clk`` with ``scan_en`` high and
-``test_mode`` high. Chain 15 starts with the 86 ring flip-flops on
-``ring_clk`` and passes a lockup latch before the core flip-flops, so both
-clocks must pulse together in shift. The chains are stitched by placement,
-so their order changes with each layout; ``build/flow/stitch.rpt`` lists the
-first and last flip-flop of each chain.
+The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. The
+flops are swapped for scan flops after the floorplan and stitched by
+location after placement, so the order of the flops changes with each
+layout. ``build/flow/stitch.rpt`` lists the first and last flop of every
+chain. Both clocks shift together at 200 MHz. Chain 15 starts with the 86
+ring flops on ``ring_clk`` and passes the lockup latch ``scan_lockup_latch``,
+which is transparent while ``ring_clk`` is low, before its core flops, so
+``clk`` and ``ring_clk`` must pulse together in shift.
+
+=========== ============= ============ ============ ============== =============================
+mode        ``test_mode`` ``scan_en``  ``rst_n``    ``ring_rst_n`` clocks
+=========== ============= ============ ============ ============== =============================
+operation   0             0            functional   functional     ``clk`` 0.9 ns, ``ring_clk``
+                                                                   4 ns
+shift       1             1            held at 1    held at 1      both at 5 ns, together
+capture     1             0            from tester  from tester    from the tester
+=========== ============= ============ ============ ============== =============================
+
+With ``scan_en`` at 1 every clock gate is open and the flops shift. With
+``test_mode`` at 1 both reset synchronizers pass their reset port straight
+through, so the tester controls the resets during capture. Only the
+functional and shift modes are constrained and signed off. Capture has no
+constraints of its own.
+
+The chains of run 5 (``build/flow/stitch.rpt``):
+
+============ ======= ===========================================
+chains       flops   notes
+============ ======= ===========================================
+0 to 8       1,708   core flops
+9 to 14      1,707   core flops
+15           1,707   86 ring flops, the lockup latch, core flops
+all 16       27,321
+============ ======= ===========================================
+
+``scan_en`` reaches 28,984 pins of scan flops and clock gates through a tree
+of 733 buffers. The sign-off of run 5 found shift-mode hold at SS missed by 73.5 ps
+at 15 ends, from ``scan_in`` ports to the first flop of their chains, and 9
+``scan_in`` ports that meet logic with no buffer, because the port buffers
+go in before the chains are stitched. Both are listed as open, so the chip's
+scan wiring should not count on the block's input hold in run 5.
+
+SRAM timing estimates
+---------------------
+
+Both SRAM Liberty views, ``fakeram_256x128`` and ``fakeram7_64x256``, are
+single typical views of the kit (tt, 0.7 V, 25 C), with a clock-to-output
+delay of 218 ps and setup and hold of 50 ps on every pin. The flow and the
+sign-off read the same view at SS and at FF. Every figure that rests on a
+macro's timing is therefore an estimate: setup and hold of the paths into
+and out of the 24 macros at both corners, and with them the worst paths of
+the block that start at the bitmap macros.
+
+``constraints/derates.tcl`` sets these derates in both modes, and the
+sign-off's constraint audit requires them (5% on cells and nets, early and
+late, and 10% on instances that have only a typical view):
+
+========================== ===== ===== ========================================
+objects                    early late  applies to
+========================== ===== ===== ========================================
+every cell and net         0.95  1.05  cell and net delays
+the two SRAM masters       0.90  1.10  the macros' own delay arcs
+========================== ===== ===== ========================================
+
+The SRAM derate is given with ``-cell_delay``, so it widens the
+clock-to-output delay (218 ps becomes 239.8 ps late and 196.2 ps early) but
+leaves the 50 ps setup and hold checks at the macro pins as the view gives
+them, as the path reports of run 5 show.
+
+The SRAM paths of run 5, from ``flow/risk_report.tcl`` on the final
+database with its nominal extraction, are all estimates:
+
+=================== ======================== =========== =========== ===========
+paths               SS setup ps              SS hold ps  FF setup ps FF hold ps
+=================== ======================== =========== =========== ===========
+into the macros     -132.1, 68 ends fail     +75.5       +235.6      +5.1
+out of the macros   -159.6, 195 ends fail    +133.7      +111.6      +153.7
+=================== ======================== =========== =========== ===========
+
+The worst setup path into the macros is the bitmap address from the intake's
+TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 3), and the worst
+out of them runs from bitmap macro 0 to ``u_core.u_collide.cl_dword_mask``.
+The hold margin at FF into the macros (+5.1 ps, on the line macros' write
+data) rests wholly on the typical 50 ps hold.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views from the final database into
-``build/flow/handoff/``:
+``make handoff`` writes the views below into ``build/flow/handoff/`` from
+the final layout in ``build/flow/final/``, and then runs the checks of the
+next table on them. It never rebuilds the final layout: a missing file stops
+it, so ``make final gds`` comes first. ``make FLOW_DIR=DIR handoff`` takes
+both folders from ``DIR`` instead. Each view is also a make target of its
+own (for example ``make build/flow/handoff/iau_tt.lib``).
 
-============== ===========================================================
-file           content
-============== ===========================================================
-iau.gds        the layout; the 24 SRAMs are empty cells of their LEF names,
-               to be replaced by the memory compiler's layouts
-iau.lef        the abstract, with every used layer blocked over the block
-               except the pins
-iau_slow.lib   timing at SS, written in a session with the slow corner only
-iau_fast.lib   timing at FF, written in a session with the fast corner only
-iau_func.sdc   the functional constraints, with the port budgets resolved
-iau_shift.sdc  the shift-mode constraints
-iau.v          the final netlist, without taps, fill and decap cells
-iau_nom.spef   parasitics of one nominal extraction
-============== ===========================================================
+============== ========================================== ============================== ===================
+file           content                                    built by                       checked by
+============== ========================================== ============================== ===================
+iau.gds        the merged layout; the 24 SRAMs are empty  ``flow/gds_merge.py``          ``check-gds``
+               cells of their LEF names, to be replaced   (``make gds``), copied
+               by the memory compiler's layouts
+iau.lef        the abstract, with every layer in use      ``flow/handoff_lef.tcl``       ``check-lef``
+               blocked over the die except at the pins
+iau_ss.lib     timing at SS (0.63 V, 100 C)               ``flow/handoff_liberty.tcl``   ``check-liberty-ss``
+iau_tt.lib     timing at TT (0.70 V, 25 C)                ``flow/handoff_liberty.tcl``   ``check-liberty-tt``
+iau_ff.lib     timing at FF (0.77 V, 0 C)                 ``flow/handoff_liberty.tcl``   ``check-liberty-ff``
+iau_func.sdc   the functional constraints, with the port  ``flow/handoff_sdc.tcl``       none
+               budgets resolved to reference pins
+iau_shift.sdc  the shift-mode constraints                 ``flow/handoff_sdc.tcl``       none
+iau.v          the final netlist, without taps, fill and  ``flow/final.tcl``, copied     none
+               decap cells
+iau_nom.spef   parasitics of the one nominal extraction,  ``flow/final.tcl``, copied     none
+               for every corner
+============== ========================================== ============================== ===================
 
-The timing views come from constraints without ``set_driving_cell``,
-because the chip gives the block's inputs its own drivers and a driver in
-the block's constraints would be counted into every arc.
+Each Liberty view is written by a session that loads only its corner's
+standard-cell libraries (the kit's NLDM files of the same Vt groups), the
+final database and the nominal SPEF. With two corners loaded, the fast view
+took the slow clock-to-output delay. The SRAMs have a typical view only,
+which serves at all three corners. The timing views come from constraints
+without ``set_driving_cell``, because the chip gives the block's inputs its
+own drivers and a driver in the block's constraints would be counted into
+every arc.
+
+The ASAP7 extraction rules (``rcx_patterns.rules``) hold a single model, and
+the extractor reads one model of them. Only one set of parasitics can
+therefore be made, and ``iau_nom.spef`` serves SS, TT and FF alike. It has
+no corner in its name because it is not a corner extraction, and neither the
+temperature of a corner nor a minimum or maximum RC is in it.
+
+The checks compare each view with the layout that it came from. Each also
+runs on a copy broken on purpose, by its ``-fails`` target, and must fail
+there. A check that cannot run (a missing or unreadable file) fails. The
+``-fails`` targets run with ``make signoff``.
+
+==================== ================================ ==========================================
+target               script                           compares
+==================== ================================ ==========================================
+``check-lef``        ``checks/lef_pins.py``           the LEF against ``final/iau.def``: size,
+                                                      pin names, directions, edges, layers and
+                                                      shapes, and the obstructions, which must
+                                                      cover the die on every non-cut layer that
+                                                      the layout uses and on no other
+``check-liberty-*``  ``checks/port_slack.tcl``,       each port's setup and hold slack with the
+                     ``checks/port_slack_compare.py`` view against the flat layout's, at the
+                                                      same corner under the same constraints
+``check-gds``        ``checks/gds_cells.py``          ``iau`` as the only top cell, every
+                                                      placed master present and equal to the
+                                                      kit's layout (shapes by layer, outline),
+                                                      and the instances of each as in the DEF
+==================== ================================ ==========================================
+
+================================== ==============================================================
+broken copy                        faults
+================================== ==============================================================
+``tests/cases/break_lef.py``       a pin renamed, one on another layer, one moved along its edge,
+                                   one moved to the far edge, and the M9 obstruction taken out
+``tests/cases/break_liberty.py``   in the SS view, ``rsp_data[0]`` 20 ps early and
+                                   ``req_addr[0]`` needing 20 ps more setup
+``tests/cases/break_gds.py``       a second top cell, a cell renamed, one emptied, one shape
+                                   taken from a cell and one instance from the top
+================================== ==============================================================
+
+An empty cell passes the GDS check only where no GDS file of the kit draws
+that master. In ASAP7 that is true of both SRAMs, ``fakeram_256x128`` and
+``fakeram7_64x256``, which the kit ships as LEF and Liberty only.
+
+For the Liberty check, the view is placed alone in a top with the block's
+ports and timed under the view constraints, and the flat run times the final
+database with the nominal SPEF. Port budgets count from the clock at a
+reference register inside the block, which the view does not contain, so the
+check takes that register's early and late clock arrival from the flat run
+and adds it to each port delay of the view's run. Of the 4,287 ports with a
+budget, 2,625 inputs and 1,630 outputs are compared at setup and hold. The
+32 scan ports are false paths in functional mode and are untimed on both
+sides.
+
+The view must agree with the flat run within 2 ps, timed without clock
+reconvergence pessimism removal (CRPR). The view cannot carry the CRPR
+credit for the clock path that a port register shares with the reference
+register, so its output slacks read lower than the flat run with CRPR by
+that credit. The 2 ps covers the interpolation in the view's tables, which
+reached 1.4 ps at SS in run 5. It is a quarter of the 8 ps hold uncertainty,
+so an arc that is off by enough to matter at the chip level fails. Slack of
+the view less that of the flat run, in run 5, in ps:
+
+====== ============= ============= ============= ============= =====================
+corner inputs setup  inputs hold   outputs setup outputs hold  outputs, flat with
+                                                               CRPR (setup, hold)
+====== ============= ============= ============= ============= =====================
+SS     -0.74 to 0.01 -0.01 to 0.01 -1.36 to 0.77 -0.74 to 0.00 -20.0 to -9.9
+TT     -0.31 to 0.01 -0.01 to 0.01 -0.98 to 0.39 -0.53 to 0.00 -13.3 to -7.7
+FF     -0.10 to 0.01 0.00 to 0.01  -0.79 to 0.29 -0.38 to 0.00 -11.3 to -6.4
+====== ============= ============= ============= ============= =====================
+
+The SDC views, the netlist and the SPEF have no check of their own here.
+The netlist's port declarations give the top of the Liberty check.

@@ -327,3 +327,167 @@ The reference model (``tb/iau_ref_model.sv``) and the testbench
 (``tb/iau_tb.sv``) are written from ``interface.rst``. The line buffer's fill,
 write-back and replay rules are checked before their RTL by two Murphi models
 in ``model/``, run by ``make model`` outside CI.
+
+Known risks
+-----------
+
+The requirements name four risks of this design. For each we give the
+figures of a named run that show how it ended, for now run 5 of the first
+full pass (run record First full pass to GDS), taken from its final
+database and nominal extraction. The figures that the flow's own reports do
+not give come from ``flow/risk_report.tcl``, which the router runs on a
+final database and its SPEF (``FLOW_LAYOUT``, ``FLOW_SPEF``) and which
+writes ``build/flow/reports/risks/``. Slack is setup at SS.
+
+Line crossbar and kept tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line-select and merge crossbar carries the 1,024-bit line between the
+four line macros (x 170.6 to 203.9 um), the working lines east of them and
+the ALU lanes west of them. The macros block M1 to M4 only, so the crossbar
+crosses them on M5 to M7, where a quarter of the M6 and M7 tracks are kept
+for the chip and the clock trunks run as well. We measure the line region
+from the op queue's east column and its halo to the east edge, over the line
+macros and a line channel (16 um) above and below them: x 158.4 to 256.2 um
+and y 83.4 to 326.3 um. Wire use is the signal and trunk wire on a layer
+divided by its free tracks times their length in the region, with the M5
+supply straps not taken off.
+
+=============================================== ================================ ==============================
+figure                                          run 5                            from
+=============================================== ================================ ==============================
+global route, last incremental pass             overflow of 1,372 before its     ``build/flow/groute.log``
+                                                rerouting passes (the figure
+                                                after them is not logged); 12%
+                                                of the die over what detailed
+                                                routing can fill, up to 140% at
+                                                (47.9, 82.1) um in the residency
+                                                channel
+router violations                               31,027 after the first pass, 0   ``build/flow/route.log``,
+                                                at the end, 0 after the hold ECO ``route_drc.rpt``,
+                                                and after fill                   ``eco_drc.rpt``,
+                                                                                 ``final/fill_drc.rpt``
+rule report, routed                             0.0 um trunk wire below M6, 0    ``make rule-report-routed``
+                                                signal shapes on kept tracks, 0
+                                                padded cells short of their
+                                                sites (42 trunk nets)
+wire use in the line region, M5, M6, M7         39.8%, 43.4%, 47.9%              ``risk_report.tcl``
+wire use over the die, M5, M6, M7               28.6%, 37.0%, 35.7%              ``risk_report.tcl``
+trunk wire in the line region                   289.2 um on M6, 246.4 um on M7   ``risk_report.tcl``
+=============================================== ================================ ==============================
+
+The crossbar routed without a violation in run 5, and every rule count is
+zero. The line region is fuller than the die as a whole, most of all on M7,
+at 47.9% of its free tracks against 35.7%, while the global router's worst
+congestion lay in the residency channel. The router keeps no place for the
+violations of its first pass, so the share of the line region in them is
+not known.
+
+Same-dword loop
+~~~~~~~~~~~~~~~
+
+A same-dword successor issues the cycle after its predecessor, so compare,
+select and forward must close in one cycle. EX1 compares each lane's dword
+with the lanes of the previous pass and registers the match
+(``ex2_forward``), and reads the view of the working line that carries the
+merge of pass p-2 (``ex2_value``). EX2 selects the previous pass's
+registered result of any lane (``result_new``) or the EX1 value, applies the
+ALU and registers the new value.
+
+============================ ==================== ========= ===== =============
+group                        ends                 slack     cells failing ends
+============================ ==================== ========= ===== =============
+EX1 compare                  ``ex2_forward``      +183.8 ps 9     0
+EX1 line view                ``ex2_value``        -142.5 ps 15    256
+EX2 select and ALU           ``result_new``       -146.3 ps 23    256
+EX2 from forward select      ``result_new``       -124.2 ps 26    256
+whole block                                       -219.4 ps 24    3,352
+============================ ==================== ========= ===== =============
+
+EX2 holds the loop. Its worst path runs from lane 0's ``result_new``
+through an inverter and a buffer, the forward select and the ALU's adder to
+lane 6's ``result_new``, and its capture clock arrives 60.5 ps before its
+launch clock. The compare in EX1 has margin, and the line view in EX1 misses by
+about as much as EX2. Neither is the block's worst path, which runs from
+``u_collide.walk_pending`` to the enable of the line port's clock gate.
+Before the hold ECO the route stage's report (``ex2_loop.rpt``) gave
+-126.1 ps from ``ex2_forward``.
+
+Residency fanout
+~~~~~~~~~~~~~~~~
+
+In RL the residency bit of each of a group's lines (up to four) is picked
+from the 128-bit bitmap words and spread to all 16 lanes. It sets each
+lane's status (``cl_status``) and OK flag (``cl_ok``), which lets the lane's
+atomic be applied and so write the line, and it feeds the CL decision
+registers. The words leave the four bitmap macros on 512 nets with 2,407
+loads. Every end that they reach in the cycle:
+
+==================================== ==== ========= ===== =================
+end registers                        ends slack     cells buffers and
+                                                          inverters, deepest
+==================================== ==== ========= ===== =================
+``u_core.u_collide.cl_dword_mask``   128  -159.6 ps 19    5
+``u_core.u_collide.cl_first_line``   2    -158.2 ps 19    4
+``u_core.u_collide.cl_needed``       4    -157.7 ps 19    4
+``u_core.u_collide.cl_loadable``     4    -151.0 ps 19    4
+``u_core.u_collide.cl_status``       16   -148.5 ps 18    6
+``u_core.u_collide.cl_ok``           16   -128.4 ps 18    6
+``u_residency.queue_pending_q``      12   -99.1 ps  18    5
+``u_residency.used_q``               2    -89.1 ps  17    6
+``u_residency.tail_q``               2    -68.4 ps  17    6
+``u_intake.rl_resident_q``           4    +140.8 ps 9     3
+==================================== ==== ========= ===== =================
+
+The paths that spread the bit to the lanes pass at most six buffers and
+inverters, hold buffers included. On the worst path to a lane's status the
+macro takes 239.8 ps from its clock, and the macro pin's net of 39.8 fF with
+the first gate behind it another 158.6 ps, before the row select, four
+repeaters and a hold buffer of 35.2 ps. The macro's clock also arrives
+31.7 ps after the mean. All of these figures rest on the SRAM's typical view
+and are estimates.
+
+Root-level clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+The idle limit puts the RTL's own clock gates (``*.u_icg``) on the trunk,
+one for each group of registers that idles together. The trunk above them
+keeps switching when all of them are closed, and a gate with a shallow
+subtree saves little below it. The subtrees of ``clk`` in run 5, by the
+deepest level of cells between a gate and its sinks:
+
+================ ===== ====== ================== ========================================
+levels below     gates sinks  cells above a gate gates
+================ ===== ====== ================== ========================================
+0                2     27     8                  resource table access, L2 fill
+1                33    1,154  7                  32 resource table entries, L2 request
+2                5     1,288  4 to 6             line port, intake control, 3 residency
+                                                 queues
+3                7     5,650  4 to 5             L2 entries and data, replay, intake head,
+                                                 RL and spare
+4                13    14,304 3 to 4             ALU lane groups, working lines, line
+                                                 tags, collision, intake entries and beat,
+                                                 residency
+5                1     553    3                  response
+no root gate           4,283  7 to 10 to a sink  registers and SRAMs on the trunk
+================ ===== ====== ================== ========================================
+
+Of the clock tree's cells, 735 lie above the 61 root gates or beside them on
+the way to ungated sinks, and 2,548 lie below them.
+
+============================================= ========================
+figure                                        run 5, TT
+============================================= ========================
+idle standard-cell power                      6.979 mW
+of which the clock network                    3.756 mW
+workload standard-cell power                  79.206 mW
+idle against workload (limit 15%)             8.81%, pass
+``clk`` edges at its sinks in idle            6.4% of cycles
+============================================= ========================
+
+The ratio meets the limit (``make power-ratio``). Half of the idle power of
+the standard cells is the clock network, where the ungated trunk and the
+shallow subtrees show. The figure maps the RTL testbench's activity onto the
+layout's registers and ports and lets the timer propagate it. A gate-level
+simulation of the same layout, run once by hand, gave 11.2%. The method is
+being replaced by gate-level activity, so this figure will change with it.
