@@ -12,6 +12,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 KIT_MODELS := $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 .PHONY: all ci synth floorplan grid scan place stitch cts groute route report picture rules checks check-floorplan \
@@ -66,8 +67,8 @@ $(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/trac
 $(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
 $(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
 $(eval $(call layout_rule,stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/rules/padding.tcl))
-$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl flow/corners.tcl))
-$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl flow/corners.tcl tools/hooks/trunk_layers.tcl))
+$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl flow/interfaces.tcl))
+$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl))
 $(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
 $(eval $(call layout_rule,eco,flow/eco_hold.tcl,$(FLOW_DIR)/route.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl tools/hooks/trunk_layers.tcl))
 
@@ -94,7 +95,8 @@ $(FLOW_DIR)/final/iau.odb: $(FLOW_DIR)/final.inputs
 	cat $(FLOW_DIR)/final/final.rpt
 
 # The SRAM views have no layout, so the macros stay empty cells in the GDS.
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 $(FLOW_DIR)/final/iau.gds: $(FLOW_DIR)/final/iau.odb flow/gds_merge.py
 	python3 flow/gds_merge.py --def $(FLOW_DIR)/final/iau.def --top iau --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --tech-lef $(word 1,$(PLATFORM_LEFS)) $(foreach lef,$(wordlist 2,9,$(PLATFORM_LEFS)),--lef $(lef)) \
@@ -449,11 +451,18 @@ vt-mix-fails: $(FLOW_DIR)/final/iau.odb
 
 # Insertion delay, skew, port register latency against the port skew limit
 # and the hold buffer count, at each corner in a session of its own.
-clock-report-%: $(FLOW_DIR)/final/iau.odb flow/clock_report.tcl
-	FLOW_CORNER=$* FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) \
+clock-report-%: $(FLOW_DIR)/final/iau.odb flow/clock_report.tcl clock-report-estimate-%
+	FLOW_ESTIMATE=$(abspath $(FLOW_DIR)/reports/clocks/clocks_$*_estimate.txt) FLOW_CORNER=$* FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) \
 	  $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report_$*.log) || { tail -20 $(FLOW_DIR)/clock_report_$*.log; exit 1; }
 	cat $(FLOW_DIR)/reports/clocks/clocks_$*.txt
 clock-report: clock-report-slow clock-report-fast
+
+# The tree as its builder saw it: the clock tree stage's database with wires
+# estimated from placement. The routed reports set each subtree beside it.
+clock-report-estimate-%: $(FLOW_DIR)/cts.odb flow/clock_report.tcl
+	FLOW_CORNER=$* FLOW_LAYOUT=$(abspath $(FLOW_DIR)/cts.odb) FLOW_SPEF=estimate \
+	  $(call layout_stage,flow/clock_report.tcl,$(FLOW_DIR)/clock_report_estimate_$*.log) || { tail -20 $(FLOW_DIR)/clock_report_estimate_$*.log; exit 1; }
+	cat $(FLOW_DIR)/reports/clocks/clocks_$*_estimate.txt
 
 # The broken copy gives one request register's leaf clock net a thousand
 # times its resistance in the SPEF, and is judged in a folder of its own.

@@ -74,3 +74,18 @@ proc leaf_buffers {net depth} {
   }
   return $leaves
 }
+
+# Returns the share of standard cells on SLVT, as a line for a report.
+proc slvt_share {block} {
+  set total 0
+  set fast 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr total
+    if {[string match $::slvt_cells [$master getName]]} {
+      incr fast
+    }
+  }
+  format "SLVT %d of %d standard cells (%.2f%%, cap %.1f%%)" $fast $total [expr {100.0 * $fast / max(1, $total)}] $::slvt_cap
+}

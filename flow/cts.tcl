@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 set both_corners 1
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clock_nets.tcl
+source [file dirname [info script]]/thresholds.tcl
 read_db $build_dir/stitch.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
@@ -37,6 +38,28 @@ foreach gate $gates {
 }
 detailed_placement
 
+# SCAN ENABLE
+# The gates moved, so the scan enable tree is repaired again with its case
+# lifted. The margin keeps the gates' SE pins under the slew limit once the
+# wires are routed.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
+# SRAM CLOCK PINS
+# The macros are taken off the clock before the tree is built, so that their
+# large clock pins do not weigh on the register tree, and are hung back on it
+# below.
+set db [ord::get_db]
+set sram_roots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_roots $inst [[$pin getNet] getName]
+  $pin disconnect
+}
+
 # TREE
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable
 report_clock_skew > $build_dir/cts_skew_built.rpt
@@ -54,33 +77,166 @@ foreach inst [$block getInsts] {
 }
 puts $report "clock cells held as they are: $protected"
 
-# SETUP REPAIR
-# The constraints are read again so that port budgets count from the mean
-# clock arrival of the built tree.
+# SRAM CLOCKS
+# The macros ask 50 ps of hold at every input. Each one is clocked from a cell
+# of its own, tapped from the ungated tree where the arrival is that much
+# ahead of the registers' mean, so the tree rather than a row of hold buffers
+# gives the margin. A macro behind a root gate gets a copy of that gate as its
+# tap cell, on the same enable. The cell stands between tap and macro, so the
+# tapped net carries one small pin and half the wire. Each round measures the
+# macro's clock and moves the tap by the miss.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
-repair_timing -setup
-
-# SRAM CLOCKS
-# The macros need about 50 ps of hold at every input. Each macro's clock pin
-# moves from its last-level net to the net that feeds that level's buffer,
-# so the macro is clocked one buffer ahead of the registers that launch into
-# it and the tree, not a row of hold buffers, gives most of that margin.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set driver [[$pin getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set buffer [$driver getInst]
-  if {[lsearch -exact $cts_buffers [[$buffer getMaster] getName]] < 0} continue
-  set upstream [[$buffer findITerm A] getNet]
-  $pin disconnect
-  $pin connect $upstream
-  incr moved
+proc pin_of {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-puts $report "sram clock pins moved one level up: $moved"
+proc arrival_of {iterm} {
+  set value [get_property [pin_of $iterm] arrival_max_rise]
+  if {$value eq "" || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+proc tap_nets {net depth} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && $depth < 64} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend nets {*}[tap_nets [$out getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $nets
+}
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set value [get_property $pin arrival_max_rise]
+  if {$value ne "" && abs($value) < 1e20} {
+    lappend arrivals $value
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sram_aim [expr {$register_mean - $sram_clock_lead}]
+puts $report [format "register mean arrival %.1f ps, SRAM clock aim %.1f ps" $register_mean $sram_aim]
+
+set candidates {}
+foreach net [tap_nets [$block findNet clk] 0] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set arrival [arrival_of $driver]
+  if {$arrival eq ""} continue
+  set box [[$driver getInst] getBBox]
+  lappend candidates [list $net $arrival [$box xMin] [$box yMin]]
+}
+proc best_tap {candidates x y aim delay per_micron units} {
+  set best ""
+  set best_cost inf
+  foreach candidate $candidates {
+    lassign $candidate net arrival driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+    set cost [expr {abs($arrival + $delay - $aim) + $per_micron * $distance}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set buffer_master [$db findMaster $sram_tap_buffer]
+set units [$block getDbUnitsPerMicron]
+set taps {}
+set index 0
+foreach {sram root_name} $sram_roots {
+  set pin [$sram findITerm clk]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root_driver [[$block findNet $root_name] getFirstOutput]
+  if {$root_driver ne "NULL" && [string match ICG* [[[$root_driver getInst] getMaster] getName]]} {
+    set gate [$root_driver getInst]
+    set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram$index"]
+    [$cell findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$cell findITerm SE] connect [[$gate findITerm SE] getNet]
+    set input [$cell findITerm CLK]
+    set output [$cell findITerm GCLK]
+  } else {
+    set cell [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+    set input [$cell findITerm A]
+    set output [$cell findITerm Y]
+  }
+  set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+  $sram_net setSigType CLOCK
+  $output connect $sram_net
+  $pin connect $sram_net
+  $cell setPlacementStatus PLACED
+  dict set taps $sram [list $cell $input $x $y $sram_tap_delay {} inf]
+  incr index
+}
+
+# Each round takes the delay from tap to macro that the last one measured,
+# and the best round of each macro is kept.
+proc place_tap {cell input candidate x y} {
+  lassign $candidate net arrival driver_x driver_y
+  $input disconnect
+  $input connect $net
+  $cell setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+}
+for {set round 1} {$round <= $sram_tap_rounds} {incr round} {
+  dict for {sram tap} $taps {
+    lassign $tap cell input x y delay
+    set chosen [best_tap $candidates $x $y $sram_aim $delay $sram_tap_per_micron $units]
+    place_tap $cell $input $chosen $x $y
+    dict set chosen_tap $sram $chosen
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set worst 0.0
+  dict for {sram tap} $taps {
+    lassign $tap cell input x y delay best best_miss
+    set chosen [dict get $chosen_tap $sram]
+    set clock [arrival_of [$sram findITerm clk]]
+    set miss [expr {$clock - $sram_aim}]
+    set delay [expr {$clock - [lindex $chosen 1]}]
+    if {abs($miss) < abs($best_miss)} {
+      set best $chosen
+      set best_miss $miss
+    }
+    dict set taps $sram [list $cell $input $x $y $delay $best $best_miss]
+    set worst [expr {max($worst, abs($miss))}]
+  }
+  puts $report [format "round %d: worst SRAM clock %.1f ps off its aim" $round $worst]
+}
+dict for {sram tap} $taps {
+  lassign $tap cell input x y delay best
+  place_tap $cell $input $best $x $y
+}
+detailed_placement
+estimate_parasitics -placement
+global_connect
+dict for {sram tap} $taps {
+  lassign $tap cell input
+  $cell setDoNotTouch 1
+  set arrival [arrival_of [$sram findITerm clk]]
+  puts $report [format "sram %-58s tap %-30s clock %6.1f ps, %+6.1f ps from the register mean" \
+    [$sram getName] [[$input getNet] getName] $arrival [expr {$arrival - $register_mean}]]
+}
+
+# SETUP REPAIR
+# Port budgets count from the mean clock arrival of the finished tree, SRAM
+# taps included.
+read_sdc $sdc_func
+estimate_parasitics -placement
+unset_dont_use $slvt_cells
+repair_timing -setup
+set_dont_use $slvt_cells
+puts $report "[slvt_share $block] after setup repair"
+recover_slvt $block $slvt_margins
+puts $report "[slvt_share $block] after the slack was given back"
 
 # TRUNK RULE
 set trunk [trunk_nets $block clk]
@@ -90,8 +246,11 @@ foreach name $trunk {
 puts $report "trunk nets: [llength $trunk]"
 
 # HOLD REPAIR
+# The platform bars its weak cells, delay cells among them. Hold repair alone
+# may use the delay cells, each worth two or three small buffers.
 read_sdc $sdc_func
 estimate_parasitics -placement
+unset_dont_use $hold_cells
 repair_timing -hold
 
 # SHIFT HOLD
@@ -101,9 +260,51 @@ repair_timing -hold
 set sdc_shift [file normalize [file dirname [info script]]/../constraints/iau_shift.sdc]
 read_sdc $sdc_shift
 repair_timing -hold
+set_dont_use $hold_cells
 read_sdc $sdc_func
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# PORT REGISTERS
+# The tree is held to the port skew limit here, at the slow corner with
+# estimated wires, so that no layout goes on to routing with a port register
+# outside it. The clock report judges the routed tree at both corners.
+source [file dirname [info script]]/interfaces.tcl
+set macro_names [lsort -unique [lmap {sram root} $sram_roots {[$sram getMaster] getName}]]
+foreach clock {clk ring_clk} {
+  set values {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} continue
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e20} {
+      dict set arrival_of_register [get_full_name [get_cells -of_objects $pin]] [list $clock $value]
+      lappend values $value
+    }
+  }
+  dict set clock_mean $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set clock_limit $clock [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0)}]
+}
+set port_misses 0
+foreach {interface patterns} $interfaces {
+  set worst 0.0
+  foreach name [port_registers $patterns] {
+    if {![dict exists $arrival_of_register $name]} continue
+    lassign [dict get $arrival_of_register $name] clock value
+    set offset [expr {$value - [dict get $clock_mean $clock]}]
+    if {abs($offset) > [dict get $clock_limit $clock]} {
+      incr port_misses
+    }
+    set worst [expr {abs($offset) > abs($worst) ? $offset : $worst}]
+  }
+  puts $report [format "port registers %-11s worst %+6.1f ps against %.1f ps" $interface $worst [dict get $clock_limit $clock]]
+}
+if {$port_misses} {
+  error "$port_misses port registers outside the port skew limit on the estimated tree"
+}
+
+puts $report "worst setup slack [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps, estimated"
+puts $report [slvt_share $block]
 close $report
 report_clock_skew >> $build_dir/cts.rpt
 

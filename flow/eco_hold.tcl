@@ -50,8 +50,10 @@ foreach inst [$block getInsts] {
 
 # HOLD REPAIR
 # The margin covers what routing the new cells does to their own nets and to
-# the clock wires beside them, which the repair can only estimate.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# the clock wires beside them, which the repair can only estimate. In run 9 a
+# margin of 5 ps took 10,398 delay cells for 8 ends that missed, nearly all
+# for ends at FF that met by under 5 ps, so it is 2 ps.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
 global_route -start_incremental
 
 # SLEW
@@ -59,12 +61,15 @@ global_route -start_incremental
 # its tree from repair_design. The case is lifted for this repair, which in
 # the first full pass found the enable 0.54 ns slow at SS against 0.32.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 5
 set_case_analysis 0 [get_ports scan_en]
 
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  unset_dont_use $slvt_cells
   repair_timing -setup -skip_cell_moves -few_cells
+  set_dont_use $slvt_cells
 }
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # SHIFT HOLD
@@ -73,6 +78,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # the scan paths leave the functional paths alone.
 read_sdc [file normalize [file dirname [info script]]/../constraints/iau_shift.sdc]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 read_sdc $sdc_func
 
 # NEW AND CHANGED CELLS

@@ -9,13 +9,13 @@ set report [open $out/final.rpt w]
 puts $report "input $input_db"
 
 # FILL
-# Both Vt flavours are offered because the filler placer matches each gap to
+# Every Vt flavour is offered because the filler placer matches each gap to
 # the implant of its neighbours. Decaps take every gap they fit, widest first.
 set decap_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}
 set filler_cells {FILLER FILLERxp5}
 proc flavoured {cells} {
   set masters {}
-  foreach vt {R L} {
+  foreach vt {R L SL} {
     foreach cell $cells {
       lappend masters ${cell}_ASAP7_75t_$vt
     }

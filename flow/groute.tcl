@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 set both_corners 1
 source [file dirname [info script]]/read.tcl
 source [file dirname [info script]]/clock_nets.tcl
+source [file dirname [info script]]/thresholds.tcl
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -21,8 +22,14 @@ source $::env(FLOW_HOOKS)/trunk_layers.tcl
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/groute_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+unset_dont_use $slvt_cells
 repair_timing -setup
+set_dont_use $slvt_cells
+recover_slvt [ord::get_db_block] $slvt_margins
+puts [slvt_share [ord::get_db_block]]
+unset_dont_use $hold_cells
 repair_timing -hold
+set_dont_use $hold_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -202,9 +202,19 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Each scan input gets a buffer at its pin, as every other port did at
+# placement, so that the shift-mode hold repair has a net of its own to pad.
+set head_master BUFx2_ASAP7_75t_R
 set lockup_name scan_lockup_latch
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head [odb::dbInst_create $block [$db findMaster $head_master] "scan_in_buffer_$chain"]
+  [$head findITerm A] connect $port_net
+  set previous [output_net $head Y]
+  lassign [port_location $block "scan_in\[$chain\]"] x y
+  set core [$block getCoreArea]
+  $head setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+  $head setPlacementStatus PLACED
   set index 0
   foreach entry $members($chain) {
     set inst [lindex $entry 0]

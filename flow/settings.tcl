@@ -4,12 +4,13 @@ set build_dir $::env(FLOW_BUILD)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram7_64x256.lef]
 set slow_libs {}
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   lappend slow_libs \
     $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -21,7 +22,16 @@ lappend slow_libs \
   $platform_dir/lib/NLDM/fakeram_256x128.lib \
   $platform_dir/lib/NLDM/fakeram7_64x256.lib
 set sdc_func [file normalize [file dirname [info script]]/../constraints/iau_func.sdc]
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* *_ASAP7_75t_SL}
+# SLVT serves setup repair from the clock tree on. Before routing the
+# repair sizes every cell together and took 23% of them to SLVT, so each
+# repair is followed by a pass that gives SLVT cells with slack back to LVT,
+# at falling margins of setup slack. On run 8's global route that pass took
+# SLVT from 24.2% to 17.2% for 0.2 ps of worst slack. Power recovery in the
+# repair itself changed nothing.
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_margins {60 40 25 15 10 6} ;# ps
+set slvt_cap 20.0          ;# percent of standard cells, against 28% allowed
 
 # FLOORPLAN
 set site asap7sc7p5t
@@ -95,3 +105,9 @@ set root_gate_pattern {*.u_icg}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+set sram_clock_lead 50.0   ;# ps, the macros' hold
+set sram_tap_delay 25.0    ;# ps, first guess for tap cell and wire
+set sram_tap_per_micron 0.3 ;# ps of cost for each micron from tap to macro
+set sram_tap_rounds 4
+set sram_tap_buffer BUFx8_ASAP7_75t_L
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
