@@ -476,11 +476,20 @@ clock-report-fails: $(FLOW_DIR)/final/iau.odb
 	grep -E "^FAIL" $(FLOW_DIR)/clock_report_broken.log
 
 # SIGN-OFF
-# Outside CI: the whole flow to GDS, the hand-off views, the sign-off command
-# in both modes at every corner, and the project's own reports.
-signoff: handoff equivalence-final vt-mix vt-mix-fails clock-report clock-report-fails power-ratio power-ratio-fails \
-  xcheck scan-shift check-lef-fails check-liberty-fails check-gds-fails
-	signoff run signoff/iau.toml -j 4
+# Outside CI: the whole flow to GDS, the hand-off views, the project's own
+# reports and the sign-off command in both modes at every corner, which
+# writes its figures to runs/signoff.csv. A report that fails does not keep
+# the sign-off command from running: the reports run first with -k, the
+# command runs on the layout either way, and the target fails if either did.
+SIGNOFF_REPORTS := handoff equivalence-final vt-mix vt-mix-fails clock-report clock-report-fails power-ratio \
+  power-ratio-fails xcheck scan-shift check-lef-fails check-liberty-fails check-gds-fails risk-report risk-report-fails
+signoff:
+	$(MAKE) gds
+	mkdir -p build/signoff
+	$(MAKE) -k $(SIGNOFF_REPORTS) > build/signoff/reports.log 2>&1; reports=$$?; \
+	  grep -E "^(PASS|FAIL)|^make.*Error" build/signoff/reports.log; \
+	  signoff run signoff/iau.toml -j 4 --record; status=$$?; \
+	  echo "project reports exit $$reports, sign-off exit $$status"; [ $$reports -eq 0 ] && [ $$status -eq 0 ]
 
 # CI runs the flow through detailed routing, with the checks on each stage.
 ci: signoff-design synth route report report-route checks rule-report-routed check-routed check-routed-fails \

@@ -78,13 +78,12 @@ foreach inst [$block getInsts] {
 puts $report "clock cells held as they are: $protected"
 
 # SRAM CLOCKS
-# The macros ask 50 ps of hold at every input. Each one is clocked from a cell
-# of its own, tapped from the ungated tree where the arrival is that much
-# ahead of the registers' mean, so the tree rather than a row of hold buffers
-# gives the margin. A macro behind a root gate gets a copy of that gate as its
-# tap cell, on the same enable. The cell stands between tap and macro, so the
-# tapped net carries one small pin and half the wire. Each round measures the
-# macro's clock and moves the tap by the miss.
+# The macros ask 50 ps of hold at every input. Each one is clocked through
+# buffers of its own, tapped from the tree of its domain where the arrival is
+# that much ahead of the registers' mean, so the tree rather than a row of
+# hold buffers gives the margin. A macro behind a root gate taps that gate's
+# subtree, so the netlist keeps one gate for each enable. Each round
+# measures the macro's clock and retakes the tap by the miss.
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
@@ -123,22 +122,30 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set sram_aim [expr {$register_mean - $sram_clock_lead}]
 puts $report [format "register mean arrival %.1f ps, SRAM clock aim %.1f ps" $register_mean $sram_aim]
 
-set candidates {}
-foreach net [tap_nets [$block findNet clk] 0] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set arrival [arrival_of $driver]
-  if {$arrival eq ""} continue
-  set box [[$driver getInst] getBBox]
-  lappend candidates [list $net $arrival [$box xMin] [$box yMin]]
+proc tap_candidates {net} {
+  set candidates {}
+  foreach tap_net [tap_nets $net 0] {
+    set driver [$tap_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrival [arrival_of $driver]
+    if {$arrival eq ""} continue
+    set box [[$driver getInst] getBBox]
+    lappend candidates [list $tap_net $arrival [$box xMin] [$box yMin]]
+  }
+  return $candidates
 }
-proc best_tap {candidates x y aim delay per_micron units} {
+set sram_tap_reach 100.0   ;# um of wire for each tap buffer
+proc chain_length {distance} {
+  expr {max(1, int(ceil($distance / $::sram_tap_reach)))}
+}
+proc best_tap {candidates x y aim extra units} {
   set best ""
   set best_cost inf
   foreach candidate $candidates {
     lassign $candidate net arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
-    set cost [expr {abs($arrival + $delay - $aim) + $per_micron * $distance}]
+    set delay [expr {[chain_length $distance] * $::sram_tap_delay + $extra}]
+    set cost [expr {abs($arrival + $delay - $aim) + $::sram_tap_per_micron * $distance}]
     if {$cost < $best_cost} {
       set best $candidate
       set best_cost $cost
@@ -147,83 +154,95 @@ proc best_tap {candidates x y aim delay per_micron units} {
   return $best
 }
 
+# A tap is a chain of buffers from the tapped net to the macro, one for each
+# stretch of sram_tap_reach, placed evenly along the way, so that a macro in
+# a gated domain can take its clock from that domain's own subtree.
+proc place_tap {block sram index chain candidate x y units} {
+  lassign $candidate net arrival driver_x driver_y
+  set pin [$sram findITerm clk]
+  $pin disconnect
+  foreach cell $chain {
+    set old_net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
+  }
+  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
+  set count [chain_length $distance]
+  set chain {}
+  set input_net $net
+  for {set step 1} {$step <= $count} {incr step} {
+    set cell [odb::dbInst_create $block $::buffer_master "sram_clock_buffer_${index}_$step"]
+    set output_net [odb::dbNet_create $block "sram_clock_${index}_$step"]
+    $output_net setSigType CLOCK
+    [$cell findITerm A] connect $input_net
+    [$cell findITerm Y] connect $output_net
+    set share [expr {($step - 0.5) / $count}]
+    $cell setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]
+    $cell setPlacementStatus PLACED
+    lappend chain $cell
+    set input_net $output_net
+  }
+  $pin connect $input_net
+  return $chain
+}
+
 set buffer_master [$db findMaster $sram_tap_buffer]
 set units [$block getDbUnitsPerMicron]
 set taps {}
 set index 0
 foreach {sram root_name} $sram_roots {
-  set pin [$sram findITerm clk]
-  set box [$pin getBBox]
+  set box [[$sram findITerm clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set root_driver [[$block findNet $root_name] getFirstOutput]
-  if {$root_driver ne "NULL" && [string match ICG* [[[$root_driver getInst] getMaster] getName]]} {
-    set gate [$root_driver getInst]
-    set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_sram$index"]
-    [$cell findITerm ENA] connect [[$gate findITerm ENA] getNet]
-    [$cell findITerm SE] connect [[$gate findITerm SE] getNet]
-    set input [$cell findITerm CLK]
-    set output [$cell findITerm GCLK]
-  } else {
-    set cell [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    set input [$cell findITerm A]
-    set output [$cell findITerm Y]
-  }
-  set sram_net [odb::dbNet_create $block "sram_clock_$index"]
-  $sram_net setSigType CLOCK
-  $output connect $sram_net
-  $pin connect $sram_net
-  $cell setPlacementStatus PLACED
-  dict set taps $sram [list $cell $input $x $y $sram_tap_delay {} inf]
+  dict set taps $sram [list $index [tap_candidates [$block findNet $root_name]] $x $y {} 0.0 {} inf]
   incr index
 }
 
-# Each round takes the delay from tap to macro that the last one measured,
-# and the best round of each macro is kept.
-proc place_tap {cell input candidate x y} {
-  lassign $candidate net arrival driver_x driver_y
-  $input disconnect
-  $input connect $net
-  $cell setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
-}
+# Each round takes the delay beyond the chain's own that the last round
+# measured, and the best round of each macro is kept.
 for {set round 1} {$round <= $sram_tap_rounds} {incr round} {
   dict for {sram tap} $taps {
-    lassign $tap cell input x y delay
-    set chosen [best_tap $candidates $x $y $sram_aim $delay $sram_tap_per_micron $units]
-    place_tap $cell $input $chosen $x $y
+    lassign $tap index candidates x y chain extra best best_miss
+    set chosen [best_tap $candidates $x $y $sram_aim $extra $units]
+    set chain [place_tap $block $sram $index $chain $chosen $x $y $units]
+    dict set taps $sram [list $index $candidates $x $y $chain $extra $best $best_miss]
     dict set chosen_tap $sram $chosen
   }
   detailed_placement
   estimate_parasitics -placement
   set worst 0.0
   dict for {sram tap} $taps {
-    lassign $tap cell input x y delay best best_miss
+    lassign $tap index candidates x y chain extra best best_miss
     set chosen [dict get $chosen_tap $sram]
     set clock [arrival_of [$sram findITerm clk]]
     set miss [expr {$clock - $sram_aim}]
-    set delay [expr {$clock - [lindex $chosen 1]}]
+    set extra [expr {$clock - [lindex $chosen 1] - [llength $chain] * $sram_tap_delay}]
     if {abs($miss) < abs($best_miss)} {
       set best $chosen
       set best_miss $miss
     }
-    dict set taps $sram [list $cell $input $x $y $delay $best $best_miss]
+    dict set taps $sram [list $index $candidates $x $y $chain $extra $best $best_miss]
     set worst [expr {max($worst, abs($miss))}]
   }
   puts $report [format "round %d: worst SRAM clock %.1f ps off its aim" $round $worst]
 }
 dict for {sram tap} $taps {
-  lassign $tap cell input x y delay best
-  place_tap $cell $input $best $x $y
+  lassign $tap index candidates x y chain extra best
+  set chain [place_tap $block $sram $index $chain $best $x $y $units]
+  dict set taps $sram [list $index $candidates $x $y $chain]
 }
 detailed_placement
 estimate_parasitics -placement
 global_connect
 dict for {sram tap} $taps {
-  lassign $tap cell input
-  $cell setDoNotTouch 1
+  lassign $tap index candidates x y chain
+  foreach cell $chain {
+    $cell setDoNotTouch 1
+  }
   set arrival [arrival_of [$sram findITerm clk]]
-  puts $report [format "sram %-58s tap %-30s clock %6.1f ps, %+6.1f ps from the register mean" \
-    [$sram getName] [[$input getNet] getName] $arrival [expr {$arrival - $register_mean}]]
+  set tapped [[[lindex $chain 0] findITerm A] getNet]
+  puts $report [format "sram %-58s tap %-30s %d buffers, clock %6.1f ps, %+6.1f ps from the register mean" \
+    [$sram getName] [$tapped getName] [llength $chain] $arrival [expr {$arrival - $register_mean}]]
 }
 
 # SETUP REPAIR
