@@ -90,3 +90,8 @@ min = 0.99
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# OUTLINE, fixed at RTL freeze: 1.6:1 at 56% starting utilization of the scan netlist
+[[goal]]
+figure = "die_area_um2"
+max = 105088
