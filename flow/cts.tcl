@@ -276,7 +276,11 @@ repair_timing -hold
 # Scan inputs have no minimum input delay in shift mode, so the first flop of
 # each chain misses hold there. Buffers on the scan paths leave the functional
 # paths alone, because scan_en is held low in that mode.
+# The functional constraints make the scan ports false paths, which reading
+# the shift constraints over them does not take back.
 set sdc_shift [file normalize [file dirname [info script]]/../constraints/iau_shift.sdc]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 read_sdc $sdc_shift
 repair_timing -hold
 set_dont_use $hold_cells

@@ -76,9 +76,63 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Scan inputs have no minimum input delay in shift mode, and the routed
 # wires left the first flops of some chains short of hold there. Buffers on
 # the scan paths leave the functional paths alone.
+# The functional constraints make the scan ports false paths, and reading
+# the shift constraints over them does not take that back, so it is taken
+# back first. Without this the repair never saw the scan inputs, which
+# missed by 82 ps at SS in the sign-off of the first release run.
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -to [get_ports scan_out*]
 read_sdc [file normalize [file dirname [info script]]/../constraints/iau_shift.sdc]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# SCAN INPUT HOLD
+# A scan input's budget counts from a reference register that the first
+# flop of a chain can follow by 60 ps. Any scan input that the repair leaves
+# short gets delay cells after its buffer, one at a time, until the path
+# meets the hold margin at both corners.
+proc scan_input_slack {port} {
+  set worst inf
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -through [get_ports $port] -corner $corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set delay_master [[ord::get_db] findMaster [lindex $hold_cells end]]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port "scan_in\[$chain\]"
+  set head [$block findInst "scan_in_buffer_$chain"]
+  set count 0
+  while {[set slack [scan_input_slack $port]] < $hold_margin} {
+    if {$count == 8} {
+      error "$port still misses shift-mode hold by [format %.1f $slack] ps after $count delay cells"
+    }
+    set net [[$head findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $head} {
+        lappend loads $iterm
+      }
+    }
+    set cell [odb::dbInst_create $block $delay_master "scan_in_delay_${chain}_$count"]
+    set delayed [odb::dbNet_create $block "scan_in_delay_${chain}_$count"]
+    foreach load $loads {
+      $load disconnect
+      $load connect $delayed
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $cell setLocation {*}[$head getLocation]
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  if {$count} {
+    puts $report [format "scan input %-12s %d delay cells, shift hold slack %.1f ps" $port $count $slack]
+  }
+}
+global_connect
 read_sdc $sdc_func
 
 # NEW AND CHANGED CELLS

@@ -369,6 +369,14 @@ if {$violations} {
 # grid, so their supply pins are tied now.
 global_connect
 
+# SCAN INPUT BUFFERS
+# Setup repair sees no timing on the scan paths while scan_en is held low,
+# and took nine of the sixteen scan input buffers out in the first run with
+# them, so from here on they are held as they are.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  [$block findInst "scan_in_buffer_$chain"] setDoNotTouch 1
+}
+
 write_db $build_dir/stitch.odb
 write_def $build_dir/stitch.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/stitch.v

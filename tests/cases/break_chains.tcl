@@ -11,9 +11,25 @@ proc next_flop {inst} {
 }
 
 # OPEN SCAN INPUT
-# The hundredth flop of chain 3 loses its SI, which splits the chain.
-foreach iterm [[[$block findBTerm {scan_in[3]}] getNet] getITerms] {
-  set flop [$iterm getInst]
+# The hundredth flop of chain 3 loses its SI, which splits the chain. The
+# chain is followed from its port through the port's buffer.
+set net [[$block findBTerm {scan_in[3]}] getNet]
+set flop NULL
+while {$flop eq "NULL"} {
+  set next NULL
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set flop [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "A"} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$flop eq "NULL"} {
+    if {$next eq "NULL"} {
+      error "scan_in\[3\] reaches no flop"
+    }
+    set net $next
+  }
 }
 for {set step 1} {$step < 100} {incr step} {
   set flop [next_flop $flop]
