@@ -95,7 +95,9 @@ covers it. Bench runs are named by their plusargs.
      - medium
      - An interface's data, valid and credit registers hang on one gate,
        whose enable covers clearing valid; gated subtrees are balanced.
-     - ``make clock-report`` (latency of every port register against its
+     - the clock tree stage stops on a port register outside the limit on
+       the estimated tree (``flow/cts.tcl``, section PORT REGISTERS);
+       ``make clock-report`` (latency of every port register against its
        clock's mean arrival, slow and fast corner, final layout) and
        ``make clock-report-fails``; sign-off ``clocks``
    * - DR-12

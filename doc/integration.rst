@@ -7,9 +7,9 @@ connect and clock the copies. The ports and their behaviour are specified in
 the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
 specification, section Clocks, resets and modes.
 
-Every figure here comes from the layout of run 5 of the first full pass
-(run record First full pass to GDS) and says so. We keep each figure in a
-table so that it can be replaced by the release run's.
+Every figure here comes from the release run (release 1.0), the layout that
+``make signoff`` built from commit f1a45e9 in a clean clone, and says so.
+Where the release run did not measure a figure, we say that too.
 
 Outline and pins
 ----------------
@@ -33,9 +33,9 @@ straps. The pins are laid out by the data flow:
 Every pin is a minimum shape that touches the die edge: 0.084 by 0.024 um on
 M4, 0.024 by 0.084 um on M5 and 0.032 by 0.070 um for ``clk`` on M7. The
 table below is printed by ``python3 flow/pin_map.py build/flow/final/iau.def``
-from the final DEF of run 5. Positions are pin centres along the edge, y on
-the west and east edges and x on the north and south edges, in um from the
-lower left corner.
+from the final DEF of the release run. Positions are pin centres along the
+edge, y on the west and east edges and x on the north and south edges, in um
+from the lower left corner.
 
 ===== ===== ========================== ==== ======== =======
 edge  layer port                       pins first um last um
@@ -96,12 +96,14 @@ chip's repeatered global routes. The M6 tracks run horizontally at
 y = 0.016 + 0.064 n um and the M7 tracks vertically at x = 0.016 + 0.064 n
 um. Each kept track carries a routing blockage exactly one minimum wire wide
 across the die, which the router, the power grid and every later repair
-respect, and the routed rule report of run 5 counts no signal shape on one.
-The block still uses the tracks beside each kept track, so a chip wire on a
-kept track must be of minimum width (0.032 um).
+respect. The routed rule report (``make rule-report-routed``), which counts
+signal shapes on kept tracks, was not run on the release run. The block
+still uses the tracks beside each kept track, so a chip wire on a kept track
+must be of minimum width (0.032 um).
 
 The table is printed by ``python3 flow/pin_map.py build/flow/final/iau.def
---table tracks`` from the blockages and tracks of the final DEF of run 5.
+--table tracks`` from the blockages and tracks of the final DEF of the
+release run.
 
 ===== ========== ============== ========= ===================== ======== ======== ======= ========
 layer direction  track pitch um kept free which                 width um first um last um pitch um
@@ -133,44 +135,74 @@ port            edge   layer position      period
 the block's trunk never drops below M6. ``clk`` and ``ring_clk`` are
 asynchronous to each other.
 
-The insertion delay from each clock pin to the registers of run 5, from the
-final layout with its nominal extraction (``make clock-report``, written to
-``build/flow/reports/clocks/``), is:
+The insertion delay from each clock pin to the registers of the release
+run, from the final layout with its nominal extraction (``make
+clock-report``, written to ``build/flow/reports/clocks/``), is:
 
 ============ ====== ====== ======== ========= ======== ==========
 clock        corner sinks  min ps   mean ps   max ps   spread ps
 ============ ====== ====== ======== ========= ======== ==========
-``clk``      SS     27,235 378.8    405.5     498.0    119.1
-``clk``      FF     27,235 219.9    242.9     284.4    64.6
-``ring_clk`` SS     86     162.3    167.6     176.2    13.9
-``ring_clk`` FF     86     99.6     102.9     107.9    8.3
+``clk``      SS     27,235 391.7    414.5     446.2    54.5
+``clk``      FF     27,235 230.8    247.6     275.8    45.0
+``ring_clk`` SS     86     149.9    155.3     164.3    14.3
+``ring_clk`` FF     86     89.9     93.1      98.5     8.7
 ============ ====== ====== ======== ========= ======== ==========
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The chip therefore times its side of
 each channel against the arrival at the ``clk`` pin plus the mean insertion
-delay above (405.5 ps at SS and 242.9 ps at FF in run 5).
+delay above (414.5 ps at SS and 247.6 ps at FF in the release run).
 
 The registers that an interface's inputs feed, and those that drive its
 outputs, must lie within the larger of 5% of their clock's period and 30 ps
 of that clock's mean arrival, at both corners. This window is 45 ps on
-``clk`` and 200 ps on ``ring_clk``. ``flow/clock_report.tcl`` checks it on
-each layout and fails on a register outside it. In run 5 the worst port
-registers lie at these offsets from the mean:
+``clk`` and 200 ps on ``ring_clk``. The clock tree stage
+(``flow/cts.tcl``, section PORT REGISTERS) measures every port register on
+the estimated tree at the slow corner and stops if one lies outside the
+window, so no layout is routed with such a register. ``flow/clock_report.tcl``
+then judges the final layout at both corners and fails on a register
+outside the window. In the release run the worst port registers of the
+final layout lie at these offsets from the mean:
 
 ============== ============ ========= ========== ========== =======
 interface      clock        registers SS ps      FF ps      window
 ============== ============ ========= ========== ========== =======
-request        ``clk``      3,208     -24.6      -21.0      45 ps
-response       ``clk``      559       +28.2      -17.8      45 ps
-L2 request     ``clk``      1,063     -11.9      +10.0      45 ps
-L2 fill        ``clk``      2,132     +36.0      +30.4      45 ps
-ring in        ``ring_clk`` 68        +8.6       +5.0       200 ps
-ring out       ``ring_clk`` 17        -5.3       -3.0       200 ps
+request        ``clk``      3,208     +29.4      +28.2      45 ps
+response       ``clk``      559       +28.3      +10.7      45 ps
+L2 request     ``clk``      1,063     -22.8      -16.8      45 ps
+L2 fill        ``clk``      2,132     +16.7      +14.0      45 ps
+ring in        ``ring_clk`` 68        +6.1       +3.7       200 ps
+ring out       ``ring_clk`` 17        -5.3       -3.1       200 ps
 ============== ============ ========= ========== ========== =======
 
-Nothing in the flow aims the tree at this window, so a later layout can miss
-it although run 5 meets it.
+On the estimated tree the clock tree stage measured at most +32.6 ps, on the
+request registers (``build/flow/cts.rpt``).
+
+The 24 SRAMs are not on the register tree. The macros ask 50 ps of hold at
+every input, so each one is clocked through a short chain of buffers of its
+own, tapped from its own domain's tree where the arrival is 50 ps ahead of
+the register mean (``flow/cts.tcl``, section SRAM CLOCKS). A residency
+macro taps the subtree of the residency gate. The chains of the release run
+have one to four buffers. Their clocks lie at these offsets from the
+register mean, estimated by the clock tree stage (``build/flow/cts.rpt``)
+and routed in the clock report (section ``sram clock pin``):
+
+============================ ====== ====== ======
+clock at the macro pins      corner min ps max ps
+============================ ====== ====== ======
+estimated, clock tree stage  SS     -81.6  +61.5
+routed, final layout         SS     -86.4  +51.9
+routed, final layout         FF     -53.3  +33.7
+============================ ====== ====== ======
+
+The earliest is line macro 2 (``u_core.u_linebuf.g_quarter[2]``) and the
+latest is bitmap macro 3 (``u_residency.g_bitmap[3]``). The late macros are
+the far residency macros, bitmap and counter macros 2 and 3, which lie in
+the upper half of the residency columns and tap the residency gate's output
+through two to four buffers. Routed at SS, bitmap macros 2 and 3 and counter
+macro 3 arrive 1.0, 51.9 and 26.7 ps after the register mean and so keep
+none of the lead, and counter macro 2 keeps 25.4 ps of it. The tap search
+ended with bitmap macro 3 at 111.5 ps behind its aim.
 
 Resets
 ------
@@ -251,20 +283,20 @@ Power
 The block's supply pins are its M8 and M9 straps over the whole core, and
 the chip's grid connects to the M9 straps from above. The table is printed
 by ``python3 flow/pin_map.py build/flow/final/iau.def --table supply`` from
-the final DEF of run 5. Positions are strap centres, x for vertical straps
-and y for horizontal ones.
+the final DEF of the release run. Positions are strap centres, x for
+vertical straps and y for horizontal ones.
 
 ======= ===== ========== ====== ======== ======== ======= ========
 net     layer direction  straps width um first um last um pitch um
 ======= ===== ========== ====== ======== ======== ======= ========
-``VDD`` M8    horizontal 39     0.072    9.808    398.928 10.240
+``VDD`` M8    horizontal 157    0.072    5.968    405.328 2.560
 ``VDD`` M9    vertical   24     1.600    9.840    245.360 10.240
-``VSS`` M8    horizontal 40     0.072    4.688    404.048 10.240
+``VSS`` M8    horizontal 158    0.072    4.688    406.608 2.560
 ``VSS`` M9    vertical   25     1.600    4.720    250.480 10.240
 ======= ===== ========== ====== ======== ======== ======= ========
 
-The grid of run 5, as ``flow/settings.tcl`` (section POWER GRID) and
-``flow/grid.tcl`` build it, is:
+The grid of the release run, as ``flow/settings.tcl`` (section POWER GRID)
+and ``flow/grid.tcl`` build it, is:
 
 ===== ===================== ======== ======== ===========================================
 layer use                   width um pitch um placement
@@ -273,31 +305,33 @@ M1    rails                 0.018    0.270    on the row boundaries, VDD and VSS
 M2    rails                 0.018    0.270    on the row boundaries, VDD and VSS alternating
 M5    vertical straps       0.120    10.24    VDD and VSS 5.12 um apart, each centred
                                               between two kept M7 tracks
-M8    horizontal straps     0.072    10.24    VDD and VSS 5.12 um apart, each centred
+M5    channel straps        0.120             a strap of each net within 4 um of both
+                                              edges of every macro channel and core edge
+                                              band, centred between two kept M7 tracks
+M8    horizontal straps     0.072    2.56     VDD and VSS 1.28 um apart, each centred
                                               between two kept M6 tracks
 M9    vertical straps       1.600    10.24    VDD and VSS 5.12 um apart
 ===== ===================== ======== ======== ===========================================
 
-The grid is being redesigned, because regular M5 straps that fall into the
-keep-outs of the SRAM columns leave the channels between the columns with
-short VSS strap pieces only. This table and the supply pin table will
-change with it.
+The channel straps are placed from the macro placement, so every channel
+between the SRAM columns carries M5 straps of both nets. In the release run
+the grid stage added 15 of them in six channels (``build/flow/grid.rpt``),
+and no supply shape lies on a kept track. The fewest vias over an SRAM are
+110 from its M4 pins to M5 and 32 from M5 to M8, both on VSS. The pitches
+are derived in the Pintle-IAU specification, section Power grid.
 
 The specification limits static IR drop to 3% of the supply on each rail,
 with each SRAM at 3 mW and all of them active. Sign-off feeds each supply
 net at the block's M9 pins and holds the drop below them to the whole 3%,
-so the drop in the chip's grid down to the M9 straps comes on top. Run 5
-fails the limit on both rails and uses more than the whole budget by
-itself:
+so the drop in the chip's grid down to the M9 straps comes on top. The
+sign-off of the release run had not reported its drop when these notes were
+brought up to date:
 
-===== ============= ======= ========================================= ======
-rail  drop          limit   worst place                               result
-===== ============= ======= ========================================= ======
-VDD   4.43% (31 mV) 3%      (120.6, 161.5) um                         fail
-VSS   19.42%        3%      (73.0, 237.9) um, the channel between the fail
-      (136 mV)              counter SRAM column and the first op
-                            queue column
-===== ============= ======= ========================================= ======
+========= ======================= ======= =========== ======
+rail      drop                    limit   worst place result
+========= ======================= ======= =========== ======
+VDD, VSS  release run: see README 3%
+========= ======================= ======= =========== ======
 
 Scan
 ----
@@ -326,7 +360,7 @@ through, so the tester controls the resets during capture. Only the
 functional and shift modes are constrained and signed off. Capture has no
 constraints of its own.
 
-The chains of run 5 (``build/flow/stitch.rpt``):
+The chains of the release run (``build/flow/stitch.rpt``):
 
 ============ ======= ===========================================
 chains       flops   notes
@@ -338,11 +372,15 @@ all 16       27,321
 ============ ======= ===========================================
 
 ``scan_en`` reaches 28,984 pins of scan flops and clock gates through a tree
-of 733 buffers. The sign-off of run 5 found shift-mode hold at SS missed by 73.5 ps
-at 15 ends, from ``scan_in`` ports to the first flop of their chains, and 9
-``scan_in`` ports that meet logic with no buffer, because the port buffers
-go in before the chains are stitched. Both are listed as open, so the chip's
-scan wiring should not count on the block's input hold in run 5.
+of 739 buffers when the chains are stitched, and the clock tree stage
+repairs that tree again once the gates have moved. Each scan input is given
+a buffer at its pin when the chains are stitched, and the clock tree stage
+repairs shift-mode hold on its estimated tree, where it found no violation.
+In the final DEF of the release run, however, ``scan_in[0]`` to
+``scan_in[8]`` drive the first flop of their chains with no buffer. The
+sign-off's shift-mode hold at SS of the release run had not reported when
+these notes were brought up to date, so the chip's scan wiring should not
+count on the block's input hold yet.
 
 SRAM timing estimates
 ---------------------
@@ -369,23 +407,23 @@ the two SRAM masters       0.90  1.10  the macros' own delay arcs
 The SRAM derate is given with ``-cell_delay``, so it widens the
 clock-to-output delay (218 ps becomes 239.8 ps late and 196.2 ps early) but
 leaves the 50 ps setup and hold checks at the macro pins as the view gives
-them, as the path reports of run 5 show.
+them, as the path reports of the release run show.
 
-The SRAM paths of run 5, from ``flow/risk_report.tcl`` on the final
-database with its nominal extraction, are all estimates:
+The SRAM paths of the release run, from ``flow/risk_report.tcl`` on the
+final database with its nominal extraction, are all estimates:
 
 =================== ======================== =========== =========== ===========
 paths               SS setup ps              SS hold ps  FF setup ps FF hold ps
 =================== ======================== =========== =========== ===========
-into the macros     -132.1, 68 ends fail     +75.5       +235.6      +5.1
-out of the macros   -159.6, 195 ends fail    +133.7      +111.6      +153.7
+into the macros     -69.5, 35 ends fail      +92.1       +304.0      +17.2
+out of the macros   -58.2, 170 ends fail     +73.5       +152.8      +131.6
 =================== ======================== =========== =========== ===========
 
 The worst setup path into the macros is the bitmap address from the intake's
-TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 3), and the worst
+TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 2), and the worst
 out of them runs from bitmap macro 0 to ``u_core.u_collide.cl_dword_mask``.
-The hold margin at FF into the macros (+5.1 ps, on the line macros' write
-data) rests wholly on the typical 50 ps hold.
+The hold margin at FF into the macros (+17.2 ps, on the write data of op
+queue bank 1, macro 3) rests wholly on the typical 50 ps hold.
 
 Hand-off views
 --------------
@@ -484,17 +522,18 @@ reconvergence pessimism removal (CRPR). The view cannot carry the CRPR
 credit for the clock path that a port register shares with the reference
 register, so its output slacks read lower than the flat run with CRPR by
 that credit. The 2 ps covers the interpolation in the view's tables, which
-reached 1.4 ps at SS in run 5. It is a quarter of the 8 ps hold uncertainty,
-so an arc that is off by enough to matter at the chip level fails. Slack of
-the view less that of the flat run, in run 5, in ps:
+reached 1.25 ps at SS in the release run. It is a quarter of the 8 ps hold
+uncertainty, so an arc that is off by enough to matter at the chip level
+fails. Slack of the view less that of the flat run, in the release run, in
+ps:
 
 ====== ============= ============= ============= ============= =====================
 corner inputs setup  inputs hold   outputs setup outputs hold  outputs, flat with
                                                                CRPR (setup, hold)
 ====== ============= ============= ============= ============= =====================
-SS     -0.74 to 0.01 -0.01 to 0.01 -1.36 to 0.77 -0.74 to 0.00 -20.0 to -9.9
-TT     -0.31 to 0.01 -0.01 to 0.01 -0.98 to 0.39 -0.53 to 0.00 -13.3 to -7.7
-FF     -0.10 to 0.01 0.00 to 0.01  -0.79 to 0.29 -0.38 to 0.00 -11.3 to -6.4
+SS     -0.93 to 0.01 -0.01 to 0.01 -1.25 to 0.42 -0.72 to 0.00 -19.8 to -10.5
+TT     -0.60 to 0.01 -0.01 to 0.01 -0.68 to 0.32 -0.45 to 0.00 -14.6 to -8.2
+FF     -0.49 to 0.01 -0.01 to 0.01 -0.63 to 0.05 -0.40 to 0.01 -11.0 to -7.0
 ====== ============= ============= ============= ============= =====================
 
 The SDC views, the netlist and the SPEF have no check of their own here.

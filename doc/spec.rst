@@ -332,12 +332,13 @@ Known risks
 -----------
 
 The requirements name four risks of this design. For each we give the
-figures of a named run that show how it ended, for now run 5 of the first
-full pass (run record First full pass to GDS), taken from its final
-database and nominal extraction. The figures that the flow's own reports do
-not give come from ``flow/risk_report.tcl``, which the router runs on a
-final database and its SPEF (``FLOW_LAYOUT``, ``FLOW_SPEF``) and which
-writes ``build/flow/reports/risks/``. Slack is setup at SS.
+figures of a named run that show how it ended, now the release run
+(release 1.0, built by ``make signoff`` from commit f1a45e9 in a clean
+clone), taken from its final database and nominal extraction. The figures
+that the flow's own reports do not give come from ``flow/risk_report.tcl``,
+which the router runs on a final database and its SPEF (``FLOW_LAYOUT``,
+``FLOW_SPEF``) and which writes ``build/flow/reports/risks/``. Slack is
+setup at SS.
 
 Line crossbar and kept tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,32 +355,32 @@ divided by its free tracks times their length in the region, with the M5
 supply straps not taken off.
 
 =============================================== ================================ ==============================
-figure                                          run 5                            from
+figure                                          release run                      from
 =============================================== ================================ ==============================
-global route, last incremental pass             overflow of 1,372 before its     ``build/flow/groute.log``
+global route, last incremental pass             overflow of 727 before its       ``build/flow/groute.log``
                                                 rerouting passes (the figure
                                                 after them is not logged); 12%
                                                 of the die over what detailed
-                                                routing can fill, up to 140% at
-                                                (47.9, 82.1) um in the residency
-                                                channel
-router violations                               31,027 after the first pass, 0   ``build/flow/route.log``,
+                                                routing can fill, up to 136% at
+                                                (47.9, 54.7) um beside the
+                                                residency channel
+router violations                               35,360 after the first pass, 0   ``build/flow/route.log``,
                                                 at the end, 0 after the hold ECO ``route_drc.rpt``,
                                                 and after fill                   ``eco_drc.rpt``,
                                                                                  ``final/fill_drc.rpt``
-rule report, routed                             0.0 um trunk wire below M6, 0    ``make rule-report-routed``
-                                                signal shapes on kept tracks, 0
-                                                padded cells short of their
-                                                sites (42 trunk nets)
-wire use in the line region, M5, M6, M7         39.8%, 43.4%, 47.9%              ``risk_report.tcl``
-wire use over the die, M5, M6, M7               28.6%, 37.0%, 35.7%              ``risk_report.tcl``
-trunk wire in the line region                   289.2 um on M6, 246.4 um on M7   ``risk_report.tcl``
+rule report, routed                             not run on the release run       ``make rule-report-routed``
+trunk nets                                      56                               ``build/flow/cts.rpt``
+wire use in the line region, M5, M6, M7         38.2%, 43.1%, 49.0%              ``risk_report.tcl``
+wire use over the die, M5, M6, M7               27.8%, 37.0%, 37.1%              ``risk_report.tcl``
+trunk wire in the line region                   211.7 um on M6, 183.1 um on M7   ``risk_report.tcl``
 =============================================== ================================ ==============================
 
-The crossbar routed without a violation in run 5, and every rule count is
-zero. The line region is fuller than the die as a whole, most of all on M7,
-at 47.9% of its free tracks against 35.7%, while the global router's worst
-congestion lay in the residency channel. The router keeps no place for the
+The crossbar routed without a violation in the release run. The routed rule
+report was not run on it, so trunk wire below M6, signal shapes on kept
+tracks and padded cells short of their sites were not measured. The line
+region is fuller than the die as a whole, most of all on M7, at 49.0% of its
+free tracks against 37.1%, while the global router's worst congestion lay
+beside the residency channel. The router keeps no place for the
 violations of its first pass, so the share of the line region in them is
 not known.
 
@@ -397,21 +398,21 @@ ALU and registers the new value.
 ============================ ==================== ========= ===== =============
 group                        ends                 slack     cells failing ends
 ============================ ==================== ========= ===== =============
-EX1 compare                  ``ex2_forward``      +183.8 ps 9     0
-EX1 line view                ``ex2_value``        -142.5 ps 15    256
-EX2 select and ALU           ``result_new``       -146.3 ps 23    256
-EX2 from forward select      ``result_new``       -124.2 ps 26    256
-whole block                                       -219.4 ps 24    3,352
+EX1 compare                  ``ex2_forward``      +194.8 ps 10    0
+EX1 line view                ``ex2_value``        -41.9 ps  16    174
+EX2 select and ALU           ``result_new``       -5.0 ps   21    10
+EX2 from forward select      ``result_new``       +8.5 ps   21    0
+whole block                                       -78.2 ps  24    1,070
 ============================ ==================== ========= ===== =============
 
-EX2 holds the loop. Its worst path runs from lane 0's ``result_new``
-through an inverter and a buffer, the forward select and the ALU's adder to
-lane 6's ``result_new``, and its capture clock arrives 60.5 ps before its
-launch clock. The compare in EX1 has margin, and the line view in EX1 misses by
-about as much as EX2. Neither is the block's worst path, which runs from
-``u_collide.walk_pending`` to the enable of the line port's clock gate.
-Before the hold ECO the route stage's report (``ex2_loop.rpt``) gave
--126.1 ps from ``ex2_forward``.
+The line view in EX1 now holds the loop. Its worst path runs from lane 6's
+``result_dword`` to lane 7's ``ex2_value``, and its capture clock arrives
+54.4 ps before its launch clock. EX2 misses by 5.0 ps at 10 ends, on a path
+from lane 6's ``result_new`` through three inverters, the select and the
+ALU's adder to lane 1's ``result_new``, whose capture clock arrives 60.9 ps
+before its launch clock. The compare in EX1 has margin. Neither is the
+block's worst path, which runs from ``u_intake.head_q`` back to
+``u_intake.head_q``.
 
 Residency fanout
 ~~~~~~~~~~~~~~~~
@@ -420,32 +421,33 @@ In RL the residency bit of each of a group's lines (up to four) is picked
 from the 128-bit bitmap words and spread to all 16 lanes. It sets each
 lane's status (``cl_status``) and OK flag (``cl_ok``), which lets the lane's
 atomic be applied and so write the line, and it feeds the CL decision
-registers. The words leave the four bitmap macros on 512 nets with 2,407
+registers. The words leave the four bitmap macros on 512 nets with 1,934
 loads. Every end that they reach in the cycle:
 
 ==================================== ==== ========= ===== =================
 end registers                        ends slack     cells buffers and
                                                           inverters, deepest
 ==================================== ==== ========= ===== =================
-``u_core.u_collide.cl_dword_mask``   128  -159.6 ps 19    5
-``u_core.u_collide.cl_first_line``   2    -158.2 ps 19    4
-``u_core.u_collide.cl_needed``       4    -157.7 ps 19    4
-``u_core.u_collide.cl_loadable``     4    -151.0 ps 19    4
-``u_core.u_collide.cl_status``       16   -148.5 ps 18    6
-``u_core.u_collide.cl_ok``           16   -128.4 ps 18    6
-``u_residency.queue_pending_q``      12   -99.1 ps  18    5
-``u_residency.used_q``               2    -89.1 ps  17    6
-``u_residency.tail_q``               2    -68.4 ps  17    6
-``u_intake.rl_resident_q``           4    +140.8 ps 9     3
+``u_core.u_collide.cl_dword_mask``   128  -58.2 ps  26    9
+``u_core.u_collide.cl_first_line``   2    -50.6 ps  23    10
+``u_core.u_collide.cl_status``       16   -44.9 ps  22    9
+``u_core.u_collide.cl_needed``       4    -28.4 ps  22    10
+``u_core.u_collide.cl_ok``           16   -21.7 ps  21    9
+``u_core.u_collide.cl_loadable``     4    -19.1 ps  22    10
+``u_residency.queue_pending_q``      12   -1.3 ps   20    6
+``u_residency.used_q``               2    +22.7 ps  17    4
+``u_residency.tail_q``               2    +23.8 ps  17    4
+``u_intake.rl_resident_q``           4    +111.4 ps 15    7
 ==================================== ==== ========= ===== =================
 
-The paths that spread the bit to the lanes pass at most six buffers and
+The paths that spread the bit to the lanes pass at most nine buffers and
 inverters, hold buffers included. On the worst path to a lane's status the
-macro takes 239.8 ps from its clock, and the macro pin's net of 39.8 fF with
-the first gate behind it another 158.6 ps, before the row select, four
-repeaters and a hold buffer of 35.2 ps. The macro's clock also arrives
-31.7 ps after the mean. All of these figures rest on the SRAM's typical view
-and are estimates.
+macro takes 239.8 ps from its clock, and the macro pin's net of 39.0 fF with
+the first gate behind it another 144.9 ps. None of the nine buffers and
+inverters behind that gate is a hold buffer. Routed at SS, the macro's clock
+arrives 19.4 ps ahead of the register mean, against a lead of 50 ps aimed
+for. All of these figures rest on the SRAM's typical view and are
+estimates.
 
 Root-level clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -453,41 +455,41 @@ Root-level clock gates
 The idle limit puts the RTL's own clock gates (``*.u_icg``) on the trunk,
 one for each group of registers that idles together. The trunk above them
 keeps switching when all of them are closed, and a gate with a shallow
-subtree saves little below it. The subtrees of ``clk`` in run 5, by the
-deepest level of cells between a gate and its sinks:
+subtree saves little below it. The subtrees of ``clk`` in the release run,
+by the deepest level of cells between a gate and its sinks:
 
 ================ ===== ====== ================== ========================================
 levels below     gates sinks  cells above a gate gates
 ================ ===== ====== ================== ========================================
 0                2     27     8                  resource table access, L2 fill
-1                33    1,154  7                  32 resource table entries, L2 request
-2                5     1,288  4 to 6             line port, intake control, 3 residency
-                                                 queues
-3                7     5,650  4 to 5             L2 entries and data, replay, intake head,
+1                37    1,418  7                  32 resource table entries, L2 request,
+                                                 intake control, 3 residency queues
+2                1     1,024  5                  line port
+3                7     5,650  4 to 6             L2 entries and data, replay, intake head,
                                                  RL and spare
-4                13    14,304 3 to 4             ALU lane groups, working lines, line
-                                                 tags, collision, intake entries and beat,
-                                                 residency
-5                1     553    3                  response
-no root gate           4,283  7 to 10 to a sink  registers and SRAMs on the trunk
+4                11    11,664 3 to 5             ALU lane group 1, working lines, line
+                                                 tags, collision data and decision,
+                                                 intake entries and beat, residency
+5                3     3,193  3                  ALU lane group 0, collision group,
+                                                 response
+no root gate           4,283  6 to 10 to a sink  registers and SRAMs on the trunk
 ================ ===== ====== ================== ========================================
 
-Of the clock tree's cells, 735 lie above the 61 root gates or beside them on
-the way to ungated sinks, and 2,548 lie below them.
+Of the clock tree's cells, 773 lie above the 61 root gates or beside them on
+the way to ungated sinks, and 2,486 lie below them.
 
 ============================================= ========================
-figure                                        run 5, TT
+figure                                        release run, TT
 ============================================= ========================
-idle standard-cell power                      6.979 mW
-of which the clock network                    3.756 mW
-workload standard-cell power                  79.206 mW
-idle against workload (limit 15%)             8.81%, pass
+idle standard-cell power                      6.918 mW
+of which the clock network                    3.733 mW
+workload standard-cell power                  62.996 mW
+idle against workload (limit 15%)             10.98%, pass
 ``clk`` edges at its sinks in idle            6.4% of cycles
 ============================================= ========================
 
 The ratio meets the limit (``make power-ratio``). Half of the idle power of
 the standard cells is the clock network, where the ungated trunk and the
-shallow subtrees show. The figure maps the RTL testbench's activity onto the
-layout's registers and ports and lets the timer propagate it. A gate-level
-simulation of the same layout, run once by hand, gave 11.2%. The method is
-being replaced by gate-level activity, so this figure will change with it.
+shallow subtrees show. The activity comes from the testbench's idle and
+workload tests run on the final netlist with scan held off, with every pin
+taking its net's switching over the test's steady window.

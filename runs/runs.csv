@@ -1,35 +1,43 @@
-stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
-synthesis,-304,,,,,24928.7,"ALU_LANES 16, 177146 cells, estimate of synthesis; synth_first.rst"
-synthesis,-291,,,,,22457.1,"ALU_LANES 8, 156986 cells, estimate of synthesis; synth_first.rst"
-place,-378.7,-1744864.8,-6.7,,,30013.5,"ALU_LANES 16, first placement; place_first.rst"
-grid,,,,,5010,,"supply shapes on reserved tracks before the strap offset fix, 0 after; grid_reserved_tracks.rst"
-place,-387.8,-1085692.7,-5.8,,,30546.8,"ALU_LANES 16"
-cts,-414.1,-1361272.2,-0.6,,,31337.1,"ALU_LANES 16"
-route,-416.6,-1374756.0,19.1,not reported,0,31880.2,"ALU_LANES 16, estimated wires; 4316 supply markers on M6 left out of the router's count; grid_reserved_tracks.rst"
-early,,,,,,,"placement at ALU_LANES 16: sdc and exceptions fail; early_first.rst"
-early,,,,,,,"placement at ALU_LANES 8 after the constraint fixes: PARTIAL, all five checks pass; early_second.rst"
-synthesis,-367,,,,,18845.3,"ALU_LANES 8 with inferred clock gates, 123881 cells"
-place,-339.8,-1337603.6,-5.6,,,23426.5,"ALU_LANES 8, inferred gates"
-cts,-387.2,-1533863.3,1.1,,,24259.5,"ALU_LANES 8, inferred gates"
-route,-283.6,-340068.1,-48.6,not reported,0,24704.2,"ALU_LANES 8, extracted; trunk below M6 1693.3 um; route_first.rst"
-synthesis,-489,,,,,18066.1,"ALU_LANES 8, 119828 cells, working tree after f95b7ce; equivalent to the RTL"
-place,-319.1,-1111868.0,-5.9,,,22397.7,"route_first.rst"
-cts,-315.6,-1227431.3,13.3,,,23234.2,"route_first.rst"
-route,-130.2,-219959.4,-52.1,not reported,0,23701.2,"extracted; rule report 0, 0, 0; route_first.rst"
-synthesis,-25,,,,,18560.5,"clean-copy CI run, 123780 cells; ci_first.rst"
-route,-107.8,-18627.2,-45.2,not reported,0,23497.1,"clean-copy CI run; rule report 1.5 um, 2 shapes, 0; ci_first.rst"
-synthesis,-89,,,,,18434.8,"123467 cells, working tree after 2c2628e; equivalent to the RTL"
-place,-357.7,-422869.4,-5.7,,,22580.1,"clk pin on a free M7 track"
-route,-107.3,-5298.8,-39.0,not reported,0,24028.4,"extracted; rule report 0, 0, 0; ci_first.rst"
-route,-145.4,-8587.4,-51.1,not reported,0,23903.7,"SRAM clock pins one buffer up; rule report 0, 0, 0; route_first.rst"
-synthesis,-13,,,,,18564.8,"second clean-copy CI run, 124110 cells; ci_first.rst"
-place,-332.7,-190999.5,-5.6,,,22325.4,"second clean-copy CI run"
-route,-64.3,-573.9,-50.5,not reported,0,23611.3,"second clean-copy CI run, whole CI passed in 26 min 58 s; ci_first.rst"
-route,-64.3,-573.9,-50.5,not reported,0,23783.9,"50 ps hold margin at global route: 6286 hold buffers there, worst hold end unchanged; margin taken out; route_first.rst"
-route,-64.3,-573.9,-50.5,not reported,0,23611.3,"CI of the first landing on 666d533 (clean clone, mutants and four-state check added), whole CI passed in 35 min; ci_second.rst"
-route,-258.6,-257320.8,,not read,0,,"run 1 of full_pass_first.rst: tree built twice, SS hold only; setup from the ECO's SPEF report; 1,944 hold misses at FF"
-route,-299.5,-331427.4,-19.8,not read,0,24559.8,"run 2: first tree taken out before the second build, hold at SS and FF; full_pass_first.rst"
-route,-263.0,-310580.6,-4.6,not read,0,25052.9,"run 3: one tree held before setup repair, leaf clocks on M4 to M7; full_pass_first.rst"
-route,-256.9,-433239.6,-18.8,not read,0,25444.3,"run 4: hold masks read in parallel (commit 70ef900); full_pass_first.rst"
-eco,-256.4,-432953.2,4.9,,0,,"run 4 after the hold ECO, 5,568 buffers added; hold at FF +1.2 ps in the flow"
-route,-218.0,-309275.8,-31.1,0,0,25411.2,"run 4 with buffers on every port (trial build, old grid); full_pass_first.rst"
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note,synth_cells,placed_cells,hold_buffers,taps,fill
+synthesis,-304,,,,,24928.7,"ALU_LANES 16, 177146 cells, estimate of synthesis; synth_first.rst",,,,,
+synthesis,-291,,,,,22457.1,"ALU_LANES 8, 156986 cells, estimate of synthesis; synth_first.rst",,,,,
+place,-378.7,-1744864.8,-6.7,,,30013.5,"ALU_LANES 16, first placement; place_first.rst",,,,,
+grid,,,,,5010,,"supply shapes on reserved tracks before the strap offset fix, 0 after; grid_reserved_tracks.rst",,,,,
+place,-387.8,-1085692.7,-5.8,,,30546.8,ALU_LANES 16,,,,,
+cts,-414.1,-1361272.2,-0.6,,,31337.1,ALU_LANES 16,,,,,
+route,-416.6,-1374756.0,19.1,not reported,0,31880.2,"ALU_LANES 16, estimated wires; 4316 supply markers on M6 left out of the router's count; grid_reserved_tracks.rst",,,,,
+early,,,,,,,placement at ALU_LANES 16: sdc and exceptions fail; early_first.rst,,,,,
+early,,,,,,,"placement at ALU_LANES 8 after the constraint fixes: PARTIAL, all five checks pass; early_second.rst",,,,,
+synthesis,-367,,,,,18845.3,"ALU_LANES 8 with inferred clock gates, 123881 cells",,,,,
+place,-339.8,-1337603.6,-5.6,,,23426.5,"ALU_LANES 8, inferred gates",,,,,
+cts,-387.2,-1533863.3,1.1,,,24259.5,"ALU_LANES 8, inferred gates",,,,,
+route,-283.6,-340068.1,-48.6,not reported,0,24704.2,"ALU_LANES 8, extracted; trunk below M6 1693.3 um; route_first.rst",,,,,
+synthesis,-489,,,,,18066.1,"ALU_LANES 8, 119828 cells, working tree after f95b7ce; equivalent to the RTL",,,,,
+place,-319.1,-1111868.0,-5.9,,,22397.7,route_first.rst,,,,,
+cts,-315.6,-1227431.3,13.3,,,23234.2,route_first.rst,,,,,
+route,-130.2,-219959.4,-52.1,not reported,0,23701.2,"extracted; rule report 0, 0, 0; route_first.rst",,,,,
+synthesis,-25,,,,,18560.5,"clean-copy CI run, 123780 cells; ci_first.rst",,,,,
+route,-107.8,-18627.2,-45.2,not reported,0,23497.1,"clean-copy CI run; rule report 1.5 um, 2 shapes, 0; ci_first.rst",,,,,
+synthesis,-89,,,,,18434.8,"123467 cells, working tree after 2c2628e; equivalent to the RTL",,,,,
+place,-357.7,-422869.4,-5.7,,,22580.1,clk pin on a free M7 track,,,,,
+route,-107.3,-5298.8,-39.0,not reported,0,24028.4,"extracted; rule report 0, 0, 0; ci_first.rst",,,,,
+route,-145.4,-8587.4,-51.1,not reported,0,23903.7,"SRAM clock pins one buffer up; rule report 0, 0, 0; route_first.rst",,,,,
+synthesis,-13,,,,,18564.8,"second clean-copy CI run, 124110 cells; ci_first.rst",,,,,
+place,-332.7,-190999.5,-5.6,,,22325.4,second clean-copy CI run,,,,,
+route,-64.3,-573.9,-50.5,not reported,0,23611.3,"second clean-copy CI run, whole CI passed in 26 min 58 s; ci_first.rst",,,,,
+route,-64.3,-573.9,-50.5,not reported,0,23783.9,"50 ps hold margin at global route: 6286 hold buffers there, worst hold end unchanged; margin taken out; route_first.rst",,,,,
+route,-64.3,-573.9,-50.5,not reported,0,23611.3,"CI of the first landing on 666d533 (clean clone, mutants and four-state check added), whole CI passed in 35 min; ci_second.rst",,,,,
+route,-258.6,-257320.8,,not read,0,,"run 1 of full_pass_first.rst: tree built twice, SS hold only; setup from the ECO's SPEF report; 1,944 hold misses at FF",,,,,
+route,-299.5,-331427.4,-19.8,not read,0,24559.8,"run 2: first tree taken out before the second build, hold at SS and FF; full_pass_first.rst",,,,,
+route,-263.0,-310580.6,-4.6,not read,0,25052.9,"run 3: one tree held before setup repair, leaf clocks on M4 to M7; full_pass_first.rst",,,,,
+route,-256.9,-433239.6,-18.8,not read,0,25444.3,run 4: hold masks read in parallel (commit 70ef900); full_pass_first.rst,,,,,
+eco,-256.4,-432953.2,4.9,,0,,"run 4 after the hold ECO, 5,568 buffers added; hold at FF +1.2 ps in the flow",,,,,
+route,-218.0,-309275.8,-31.1,0,0,25411.2,"run 4 with buffers on every port (trial build, old grid); full_pass_first.rst",,,,,
+cts,-85.6,,0.7,,,,"run 9 estimated at the tree stage: SRAM tap cells, delay cells for hold, SLVT 12.9% after the give-back; closure_first.rst",125550,,8311,,
+groute,-131.4,,,,,,run 9: first give-back pass cost 21.5 ps at global route; hold buffers summed from the repair logs; closure_first.rst,125550,,10387,,
+route,-95.7,-17182.2,-1.3,,0,,"run 9, new grid, extracted, before the hold ECO; closure_first.rst",125550,,,,
+eco,-98.5,-18839.7,22.3,,0,,"run 9 after the hold ECO (5 ps margin, 10,398 delay cells added); FF hold +7.8 ps; hold buffers summed from the repair logs",125550,,28722,,
+cts,-74.1,,0.7,,,,"run 10 estimated: give-back judges the drivers' slack too, SLVT 16.0%",125550,,8306,,
+groute,-81.2,,,,,,"run 10, SLVT 16.2%; closure_first.rst",125550,,17851,,
+route,-78.6,-13862.7,-1.3,,0,,"run 10, extracted, before the hold ECO; closure_first.rst",125550,,,,
+eco,-89.4,-16541.4,23.1,,0,,"run 10 after the hold ECO (2 ps margin); FF hold +6.9 ps; final 181,477 logic cells, 142,465 decaps and 147,795 fillers; hold buffers counted in the layout",125550,181477,26113,16756,290260
