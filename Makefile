@@ -261,6 +261,25 @@ risk-report-fails: $(FLOW_DIR)/final/iau.odb $(FLOW_DIR)/route.odb
 	  echo "the risk report ran on a layout that its parasitics do not match"; exit 1; fi
 	tail -3 $(FLOW_DIR)/risk_report_broken.log
 
+# The timer's own constraint checks on the final layout in each mode, in a
+# session of its own: unconstrained endpoints, ports without delays,
+# registers without a clock and loops. They stand in for the sign-off's
+# constraint audit, which did not finish in the release run. The broken copy
+# takes the input delay off req_valid.
+.PHONY: constraint-check constraint-check-fails
+constraint-check-%: $(FLOW_DIR)/final/iau.odb flow/constraint_check.tcl
+	FLOW_MODE=$* FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) \
+	  $(call layout_stage,flow/constraint_check.tcl,$(FLOW_DIR)/constraint_check_$*.log); status=$$?; \
+	  grep -E "^(PASS|FAIL)|Error" $(FLOW_DIR)/constraint_check_$*.log; exit $$status
+constraint-check: constraint-check-func constraint-check-shift
+
+constraint-check-fails: $(FLOW_DIR)/final/iau.odb
+	printf '%s\n' "source $(abspath constraints/iau_func.sdc)" "unset_input_delay -clock clk [get_ports req_valid]" > $(FLOW_DIR)/broken_func.sdc
+	if FLOW_SDC=$(abspath $(FLOW_DIR)/broken_func.sdc) FLOW_MODE=func FLOW_LAYOUT=$(abspath $(FLOW_DIR)/final/iau.odb) \
+	  FLOW_SPEF=$(abspath $(FLOW_DIR)/final/iau_nom.spef) $(call layout_stage,flow/constraint_check.tcl,$(FLOW_DIR)/constraint_check_broken.log); then \
+	  echo "the constraint check passed an input without its delay"; exit 1; fi
+	grep -E "^FAIL func: req_valid" $(FLOW_DIR)/constraint_check_broken.log
+
 # Pin, supply and free track tables of the final layout for the integration
 # notes.
 pin-map: $(FLOW_DIR)/final/iau.odb flow/pin_map.py
@@ -482,7 +501,8 @@ clock-report-fails: $(FLOW_DIR)/final/iau.odb
 # the sign-off command from running: the reports run first with -k, the
 # command runs on the layout either way, and the target fails if either did.
 SIGNOFF_REPORTS := handoff equivalence-final vt-mix vt-mix-fails clock-report clock-report-fails power-ratio \
-  power-ratio-fails xcheck scan-shift check-lef-fails check-liberty-fails check-gds-fails risk-report risk-report-fails
+  power-ratio-fails xcheck scan-shift check-lef-fails check-liberty-fails check-gds-fails risk-report risk-report-fails \
+  constraint-check constraint-check-fails
 signoff:
 	$(MAKE) gds
 	mkdir -p build/signoff
