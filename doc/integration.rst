@@ -7,9 +7,10 @@ connect and clock the copies. The ports and their behaviour are specified in
 the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
 specification, section Clocks, resets and modes.
 
-Every figure here comes from the release run (release 1.0), the layout that
-``make signoff`` built from commit f1a45e9 in a clean clone, and says so.
-Where the release run did not measure a figure, we say that too.
+Every figure here comes from release 1.0, the layout that ``make signoff``
+built from commit 6268997 in a clean clone (run record Release 1.0,
+``runs/release_1_0.rst``), and says so. Where release 1.0 did not measure a
+figure, we say that too.
 
 Outline and pins
 ----------------
@@ -33,7 +34,7 @@ straps. The pins are laid out by the data flow:
 Every pin is a minimum shape that touches the die edge: 0.084 by 0.024 um on
 M4, 0.024 by 0.084 um on M5 and 0.032 by 0.070 um for ``clk`` on M7. The
 table below is printed by ``python3 flow/pin_map.py build/flow/final/iau.def``
-from the final DEF of the release run. Positions are pin centres along the
+from the final DEF of release 1.0. Positions are pin centres along the
 edge, y on the west and east edges and x on the north and south edges, in um
 from the lower left corner.
 
@@ -97,13 +98,15 @@ y = 0.016 + 0.064 n um and the M7 tracks vertically at x = 0.016 + 0.064 n
 um. Each kept track carries a routing blockage exactly one minimum wire wide
 across the die, which the router, the power grid and every later repair
 respect. The routed rule report (``make rule-report-routed``), which counts
-signal shapes on kept tracks, was not run on the release run. The block
-still uses the tracks beside each kept track, so a chip wire on a kept track
-must be of minimum width (0.032 um).
+signal shapes on kept tracks, is not part of ``make signoff``. It was run on
+its own on the routed DEF of release 1.0, before the hold ECO, and found no
+signal shape on a kept track. The block still uses the tracks beside each
+kept track, so a chip wire on a kept track must be of minimum width
+(0.032 um).
 
 The table is printed by ``python3 flow/pin_map.py build/flow/final/iau.def
---table tracks`` from the blockages and tracks of the final DEF of the
-release run.
+--table tracks`` from the blockages and tracks of the final DEF of release
+1.0.
 
 ===== ========== ============== ========= ===================== ======== ======== ======= ========
 layer direction  track pitch um kept free which                 width um first um last um pitch um
@@ -135,23 +138,23 @@ port            edge   layer position      period
 the block's trunk never drops below M6. ``clk`` and ``ring_clk`` are
 asynchronous to each other.
 
-The insertion delay from each clock pin to the registers of the release
-run, from the final layout with its nominal extraction (``make
-clock-report``, written to ``build/flow/reports/clocks/``), is:
+The insertion delay from each clock pin to the registers of release 1.0,
+from the final layout with its nominal extraction (``make clock-report``,
+written to ``build/flow/reports/clocks/``), is:
 
 ============ ====== ====== ======== ========= ======== ==========
 clock        corner sinks  min ps   mean ps   max ps   spread ps
 ============ ====== ====== ======== ========= ======== ==========
-``clk``      SS     27,235 391.7    414.5     446.2    54.5
-``clk``      FF     27,235 230.8    247.6     275.8    45.0
-``ring_clk`` SS     86     149.9    155.3     164.3    14.3
-``ring_clk`` FF     86     89.9     93.1      98.5     8.7
+``clk``      SS     27,235 392.0    412.6     448.1    56.1
+``clk``      FF     27,235 229.4    245.8     265.0    35.6
+``ring_clk`` SS     86     146.7    152.1     161.3    14.7
+``ring_clk`` FF     86     87.8     91.1      96.6     8.8
 ============ ====== ====== ======== ========= ======== ==========
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The chip therefore times its side of
 each channel against the arrival at the ``clk`` pin plus the mean insertion
-delay above (414.5 ps at SS and 247.6 ps at FF in the release run).
+delay above (412.6 ps at SS and 245.8 ps at FF in release 1.0).
 
 The registers that an interface's inputs feed, and those that drive its
 outputs, must lie within the larger of 5% of their clock's period and 30 ps
@@ -161,28 +164,28 @@ of that clock's mean arrival, at both corners. This window is 45 ps on
 the estimated tree at the slow corner and stops if one lies outside the
 window, so no layout is routed with such a register. ``flow/clock_report.tcl``
 then judges the final layout at both corners and fails on a register
-outside the window. In the release run the worst port registers of the
-final layout lie at these offsets from the mean:
+outside the window. In release 1.0 the worst port registers of the final
+layout lie at these offsets from the mean:
 
 ============== ============ ========= ========== ========== =======
 interface      clock        registers SS ps      FF ps      window
 ============== ============ ========= ========== ========== =======
-request        ``clk``      3,208     +29.4      +28.2      45 ps
-response       ``clk``      559       +28.3      +10.7      45 ps
-L2 request     ``clk``      1,063     -22.8      -16.8      45 ps
-L2 fill        ``clk``      2,132     +16.7      +14.0      45 ps
+request        ``clk``      3,208     +32.8      +19.1      45 ps
+response       ``clk``      559       +35.5      +14.7      45 ps
+L2 request     ``clk``      1,063     -20.6      -15.0      45 ps
+L2 fill        ``clk``      2,132     +17.9      +14.6      45 ps
 ring in        ``ring_clk`` 68        +6.1       +3.7       200 ps
-ring out       ``ring_clk`` 17        -5.3       -3.1       200 ps
+ring out       ``ring_clk`` 17        -5.2       -3.1       200 ps
 ============== ============ ========= ========== ========== =======
 
-On the estimated tree the clock tree stage measured at most +32.6 ps, on the
+On the estimated tree the clock tree stage measured at most +32.4 ps, on the
 request registers (``build/flow/cts.rpt``).
 
 The 24 SRAMs are not on the register tree. The macros ask 50 ps of hold at
 every input, so each one is clocked through a short chain of buffers of its
 own, tapped from its own domain's tree where the arrival is 50 ps ahead of
 the register mean (``flow/cts.tcl``, section SRAM CLOCKS). A residency
-macro taps the subtree of the residency gate. The chains of the release run
+macro taps the subtree of the residency gate. The chains of release 1.0
 have one to four buffers. Their clocks lie at these offsets from the
 register mean, estimated by the clock tree stage (``build/flow/cts.rpt``)
 and routed in the clock report (section ``sram clock pin``):
@@ -191,18 +194,18 @@ and routed in the clock report (section ``sram clock pin``):
 clock at the macro pins      corner min ps max ps
 ============================ ====== ====== ======
 estimated, clock tree stage  SS     -81.6  +61.5
-routed, final layout         SS     -86.4  +51.9
-routed, final layout         FF     -53.3  +33.7
+routed, final layout         SS     -84.2  +52.8
+routed, final layout         FF     -51.3  +34.2
 ============================ ====== ====== ======
 
 The earliest is line macro 2 (``u_core.u_linebuf.g_quarter[2]``) and the
 latest is bitmap macro 3 (``u_residency.g_bitmap[3]``). The late macros are
 the far residency macros, bitmap and counter macros 2 and 3, which lie in
 the upper half of the residency columns and tap the residency gate's output
-through two to four buffers. Routed at SS, bitmap macros 2 and 3 and counter
-macro 3 arrive 1.0, 51.9 and 26.7 ps after the register mean and so keep
-none of the lead, and counter macro 2 keeps 25.4 ps of it. The tap search
-ended with bitmap macro 3 at 111.5 ps behind its aim.
+through two to four buffers. Routed at SS, bitmap macro 3 and counter macro
+3 arrive 52.8 and 26.4 ps after the register mean and so keep none of the
+lead, bitmap macro 2 keeps 1.7 ps of it and counter macro 2 keeps 25.7 ps.
+The tap search ended with bitmap macro 3 at 111.5 ps behind its aim.
 
 Resets
 ------
@@ -283,8 +286,8 @@ Power
 The block's supply pins are its M8 and M9 straps over the whole core, and
 the chip's grid connects to the M9 straps from above. The table is printed
 by ``python3 flow/pin_map.py build/flow/final/iau.def --table supply`` from
-the final DEF of the release run. Positions are strap centres, x for
-vertical straps and y for horizontal ones.
+the final DEF of release 1.0. Positions are strap centres, x for vertical
+straps and y for horizontal ones.
 
 ======= ===== ========== ====== ======== ======== ======= ========
 net     layer direction  straps width um first um last um pitch um
@@ -295,8 +298,8 @@ net     layer direction  straps width um first um last um pitch um
 ``VSS`` M9    vertical   25     1.600    4.720    250.480 10.240
 ======= ===== ========== ====== ======== ======== ======= ========
 
-The grid of the release run, as ``flow/settings.tcl`` (section POWER GRID)
-and ``flow/grid.tcl`` build it, is:
+The grid of release 1.0, as ``flow/settings.tcl`` (section POWER GRID) and
+``flow/grid.tcl`` build it, is:
 
 ===== ===================== ======== ======== ===========================================
 layer use                   width um pitch um placement
@@ -314,8 +317,8 @@ M9    vertical straps       1.600    10.24    VDD and VSS 5.12 um apart
 ===== ===================== ======== ======== ===========================================
 
 The channel straps are placed from the macro placement, so every channel
-between the SRAM columns carries M5 straps of both nets. In the release run
-the grid stage added 15 of them in six channels (``build/flow/grid.rpt``),
+between the SRAM columns carries M5 straps of both nets. In release 1.0 the
+grid stage added 15 of them in six channels (``build/flow/grid.rpt``),
 and no supply shape lies on a kept track. The fewest vias over an SRAM are
 110 from its M4 pins to M5 and 32 from M5 to M8, both on VSS. The pitches
 are derived in the Pintle-IAU specification, section Power grid.
@@ -324,14 +327,15 @@ The specification limits static IR drop to 3% of the supply on each rail,
 with each SRAM at 3 mW and all of them active. Sign-off feeds each supply
 net at the block's M9 pins and holds the drop below them to the whole 3%,
 so the drop in the chip's grid down to the M9 straps comes on top. The
-sign-off of the release run had not reported its drop when these notes were
-brought up to date:
+sign-off of release 1.0 meets the limit on both rails (static analysis,
+``ir`` check), with the worst drop at an SRAM's supply pins:
 
-========= ======================= ======= =========== ======
-rail      drop                    limit   worst place result
-========= ======================= ======= =========== ======
-VDD, VSS  release run: see README 3%
-========= ======================= ======= =========== ======
+===== =============== ===== =============================== ======
+rail  drop            limit worst place                     result
+===== =============== ===== =============================== ======
+VDD   1.01% (7.09 mV) 3%    (187.3, 122.8) um, line macro 0 pass
+VSS   1.22% (8.56 mV) 3%    (23.5, 52.7) um, bitmap macro 0 pass
+===== =============== ===== =============================== ======
 
 Scan
 ----
@@ -360,7 +364,7 @@ through, so the tester controls the resets during capture. Only the
 functional and shift modes are constrained and signed off. Capture has no
 constraints of its own.
 
-The chains of the release run (``build/flow/stitch.rpt``):
+The chains of release 1.0 (``build/flow/stitch.rpt``):
 
 ============ ======= ===========================================
 chains       flops   notes
@@ -373,14 +377,51 @@ all 16       27,321
 
 ``scan_en`` reaches 28,984 pins of scan flops and clock gates through a tree
 of 739 buffers when the chains are stitched, and the clock tree stage
-repairs that tree again once the gates have moved. Each scan input is given
-a buffer at its pin when the chains are stitched, and the clock tree stage
-repairs shift-mode hold on its estimated tree, where it found no violation.
-In the final DEF of the release run, however, ``scan_in[0]`` to
-``scan_in[8]`` drive the first flop of their chains with no buffer. The
-sign-off's shift-mode hold at SS of the release run had not reported when
-these notes were brought up to date, so the chip's scan wiring should not
-count on the block's input hold yet.
+repairs that tree again once the gates have moved.
+
+Each scan input is given a buffer at its pin when the chains are stitched
+(``scan_in_buffer_0`` to ``scan_in_buffer_15``), and these buffers are held
+as they are through every later repair. Setup repair sees no timing on the
+scan paths while ``scan_en`` is held low and would otherwise take them out.
+Shift-mode hold is repaired twice, by the clock tree stage on its estimated
+tree and by the hold ECO on the routed layout. The functional constraints
+make the scan ports false paths, and reading the shift constraints over them
+does not take that back, so both repairs remove those exceptions from the
+scan ports before they read the shift constraints. The hold ECO then adds
+delay cells behind the buffer of any scan input that is still short of the
+ECO's hold margin at either corner.
+
+In release 1.0 the clock tree stage found 8 ends short of shift-mode hold
+(worst -50.2 ps) and the hold ECO found 3 (worst -2.6 ps), and no scan
+input needed a delay cell. Every scan input of the final DEF reaches its
+chain through its buffer. The sign-off meets shift-mode hold at every
+corner, and its worst hold path in shift mode starts at a scan input:
+
+====== ========== ===========================================================
+corner hold slack worst path, shift mode
+====== ========== ===========================================================
+SS     +21.7 ps   ``scan_in[12]`` to ``u_core.u_l2if.g_entry[0].data[72]``
+TT     +9.7 ps    the same
+FF     +2.7 ps    the same
+====== ========== ===========================================================
+
+The chip's scan wiring can therefore count on the block's input hold in
+shift mode. It holds for the minimum input delay of 0, counted like every
+port budget from the mean clock arrival at the registers, with 2.7 ps to
+spare at FF.
+
+The hold repairs of both modes left 27,125 hold buffers in the final
+layout. The clock report counts them by what they feed:
+
+======================================== ======
+hold buffers                             count
+======================================== ======
+on scan inputs of flops                  15,450
+behind input ports other than scan ports 6,658
+on other register and gate inputs        4,638
+on SRAM inputs                           379
+all                                      27,125
+======================================== ======
 
 SRAM timing estimates
 ---------------------
@@ -407,23 +448,23 @@ the two SRAM masters       0.90  1.10  the macros' own delay arcs
 The SRAM derate is given with ``-cell_delay``, so it widens the
 clock-to-output delay (218 ps becomes 239.8 ps late and 196.2 ps early) but
 leaves the 50 ps setup and hold checks at the macro pins as the view gives
-them, as the path reports of the release run show.
+them, as the path reports of release 1.0 show.
 
-The SRAM paths of the release run, from ``flow/risk_report.tcl`` on the
-final database with its nominal extraction, are all estimates:
+The SRAM paths of release 1.0, from ``flow/risk_report.tcl`` on the final
+database with its nominal extraction, are all estimates:
 
 =================== ======================== =========== =========== ===========
 paths               SS setup ps              SS hold ps  FF setup ps FF hold ps
 =================== ======================== =========== =========== ===========
-into the macros     -69.5, 35 ends fail      +92.1       +304.0      +17.2
-out of the macros   -58.2, 170 ends fail     +73.5       +152.8      +131.6
+into the macros     -21.1, 18 ends fail      +86.9       +276.7      +15.5
+out of the macros   -51.5, 137 ends fail     +76.3       +162.9      +132.6
 =================== ======================== =========== =========== ===========
 
 The worst setup path into the macros is the bitmap address from the intake's
 TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 2), and the worst
 out of them runs from bitmap macro 0 to ``u_core.u_collide.cl_dword_mask``.
-The hold margin at FF into the macros (+17.2 ps, on the write data of op
-queue bank 1, macro 3) rests wholly on the typical 50 ps hold.
+The hold margin at FF into the macros (+15.5 ps, on the write data of
+bitmap macro 0) rests wholly on the typical 50 ps hold.
 
 Hand-off views
 --------------
@@ -522,18 +563,17 @@ reconvergence pessimism removal (CRPR). The view cannot carry the CRPR
 credit for the clock path that a port register shares with the reference
 register, so its output slacks read lower than the flat run with CRPR by
 that credit. The 2 ps covers the interpolation in the view's tables, which
-reached 1.25 ps at SS in the release run. It is a quarter of the 8 ps hold
+reached 1.26 ps at SS in release 1.0. It is a quarter of the 8 ps hold
 uncertainty, so an arc that is off by enough to matter at the chip level
-fails. Slack of the view less that of the flat run, in the release run, in
-ps:
+fails. Slack of the view less that of the flat run, in release 1.0, in ps:
 
 ====== ============= ============= ============= ============= =====================
 corner inputs setup  inputs hold   outputs setup outputs hold  outputs, flat with
                                                                CRPR (setup, hold)
 ====== ============= ============= ============= ============= =====================
-SS     -0.93 to 0.01 -0.01 to 0.01 -1.25 to 0.42 -0.72 to 0.00 -19.8 to -10.5
-TT     -0.60 to 0.01 -0.01 to 0.01 -0.68 to 0.32 -0.45 to 0.00 -14.6 to -8.2
-FF     -0.49 to 0.01 -0.01 to 0.01 -0.63 to 0.05 -0.40 to 0.01 -11.0 to -7.0
+SS     -0.67 to 0.01 -0.01 to 0.01 -1.26 to 0.50 -0.85 to 0.00 -19.4 to -10.5
+TT     -0.40 to 0.01 -0.01 to 0.01 -0.67 to 0.32 -0.52 to 0.00 -14.6 to -8.2
+FF     -0.52 to 0.01 -0.01 to 0.01 -0.66 to 0.16 -0.48 to 0.00 -12.4 to -7.0
 ====== ============= ============= ============= ============= =====================
 
 The SDC views, the netlist and the SPEF have no check of their own here.

@@ -41,3 +41,8 @@ cts,-74.1,,0.7,,,,"run 10 estimated: give-back judges the drivers' slack too, SL
 groute,-81.2,,,,,,"run 10, SLVT 16.2%; closure_first.rst",125550,,17851,,
 route,-78.6,-13862.7,-1.3,,0,,"run 10, extracted, before the hold ECO; closure_first.rst",125550,,,,
 eco,-89.4,-16541.4,23.1,,0,,"run 10 after the hold ECO (2 ps margin); FF hold +6.9 ps; final 181,477 logic cells, 142,465 decaps and 147,795 fillers; hold buffers counted in the layout",125550,181477,26113,16756,290260
+route,-106.2,-42131.9,-3.2,,0,,"first release run (f1a45e9), extracted, before the hold ECO; release_1_0.rst",125550,,,,
+eco,-77.8,-27317.2,22.0,,0,,"first release run after the hold ECO; sign-off -62.9 ps on 839 ends, shift hold -82.3 ps on unbuffered scan inputs; release_1_0.rst",125550,183280,,16756,289164
+groute,-42.7,,,,,,"release 1.0 (6268997), SLVT 14.1%; release_1_0.rst",125550,,,,
+route,-59.2,-8104.5,-2.6,,0,,"release 1.0, extracted, before the hold ECO; release_1_0.rst",125550,,,,
+eco,-58.3,-8259.5,23.4,,0,,"release 1.0 after the hold ECO (7,391 cells); sign-off -48.6 ps on 325 ends, hold met in both modes; release_1_0.rst",125550,183764,27125,16756,288769
