@@ -17,7 +17,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all ci synth floorplan grid scan place stitch cts groute route report picture rules checks check-floorplan \
   rule-report rule-report-routed check-floorplan-fails rule-report-fails early equivalence signoff-design \
-  signoff signoff-routed clean FORCE eco final gds handoff vt-mix vt-mix-fails clock-report clock-report-fails
+  signoff signoff-routed clean FORCE setup eco final gds handoff vt-mix vt-mix-fails clock-report clock-report-fails
 all: place
 
 # INPUT STAMPS
@@ -71,6 +71,7 @@ $(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_net
 $(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl))
 $(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
 $(eval $(call layout_rule,eco,flow/eco_hold.tcl,$(FLOW_DIR)/route.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl tools/hooks/trunk_layers.tcl))
+$(eval $(call layout_rule,setup,flow/eco_setup.tcl,$(FLOW_DIR)/eco.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl tools/hooks/routed_repair.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb
@@ -81,17 +82,18 @@ cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+setup: $(FLOW_DIR)/setup.odb
 
 $(FLOW_DIR)/floorplan.odb: export FLOW_NETLIST = $(abspath $(SYNTH_DIR)/iau.v)
 
 
 # FINAL LAYOUT
 # Fill, the final database, DEF and netlist, and one nominal extraction.
-$(FLOW_DIR)/final.inputs: flow/final.tcl flow/settings.tcl flow/read.tcl $(FLOW_DIR)/eco.odb FORCE
+$(FLOW_DIR)/final.inputs: flow/final.tcl flow/settings.tcl flow/read.tcl $(FLOW_DIR)/setup.odb FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/final/iau.odb: $(FLOW_DIR)/final.inputs
-	FINAL_INPUT=eco.odb $(call layout_stage,flow/final.tcl,$(FLOW_DIR)/final.log) || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	FINAL_INPUT=setup.odb $(call layout_stage,flow/final.tcl,$(FLOW_DIR)/final.log) || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
 	cat $(FLOW_DIR)/final/final.rpt
 
 # The SRAM views have no layout, so the macros stay empty cells in the GDS.

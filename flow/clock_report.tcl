@@ -45,7 +45,6 @@ source $platform_dir/setRC.tcl
 # With FLOW_SPEF=estimate the wires are estimated from placement as the
 # tree builder saw them, so the two reports can be set side by side.
 if {$spef eq "estimate"} {
-  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 } else {
   if {$spef eq ""} {

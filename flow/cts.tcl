@@ -6,7 +6,6 @@ source [file dirname [info script]]/thresholds.tcl
 read_db $build_dir/stitch.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 source $build_dir/rules/padding.tcl
 source $build_dir/rules/trunk_rule.tcl

@@ -104,7 +104,6 @@ set picture_width 1400
 set root_gate_pattern {*.u_icg}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
-set clock_wire_layer M5
 set sram_clock_lead 50.0   ;# ps, the macros' hold
 set sram_tap_delay 25.0    ;# ps, first guess for tap cell and wire
 set sram_tap_per_micron 0.3 ;# ps of cost for each micron from tap to macro

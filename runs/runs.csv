@@ -46,3 +46,14 @@ eco,-77.8,-27317.2,22.0,,0,,"first release run after the hold ECO; sign-off -62.
 groute,-42.7,,,,,,"release 1.0 (6268997), SLVT 14.1%; release_1_0.rst",125550,,,,
 route,-59.2,-8104.5,-2.6,,0,,"release 1.0, extracted, before the hold ECO; release_1_0.rst",125550,,,,
 eco,-58.3,-8259.5,23.4,,0,,"release 1.0 after the hold ECO (7,391 cells); sign-off -48.6 ps on 325 ends, hold met in both modes; release_1_0.rst",125550,183764,27125,16756,288769
+route,-75.6,-37862.4,-3.1,,0,,"run 11: estimates from the extraction rules and a 40 ps tree skew limit, extracted, before any repair after routing; closure_second.rst",125550,,,,
+setup,-43.3,-15688.4,2.1,,,,"run 11 after the routed repair; closure_second.rst",125550,,,,
+setup,-31.4,-1370.7,2.5,,,,"run 12: release 1.0 routed layout, routed repair before the hold ECO; closure_second.rst",125550,,,,
+eco,-59.4,-8197.6,7.6,,0,,"run 12: the hold ECO after the routed repair (7,612 cells) gave the gain back; closure_second.rst",125550,,,,
+setup,-30.1,-3867.8,2.6,,,,"run 13: run 12 with a setup margin of 15 ps; closure_second.rst",125550,,,,
+setup,-31.4,-1370.7,2.5,,,,"run 14: run 12 at the router's high effort, same layout; closure_second.rst",125550,,,,
+route,-68.6,-30346.7,0.8,,,,"run 15: estimates from the extraction rules, no skew limit; closure_second.rst",125550,,,,
+setup,-52.8,-23986.2,2.2,,,,"run 15 after the routed repair; closure_second.rst",125550,,,,
+route,-51.0,-9463.5,-6.1,,,,"run 17: residency gate at its macros' clock pin centroid; closure_second.rst",125550,,,,
+setup,-28.4,-2240.7,2.3,,,,"run 17 after the routed repair, not taken; closure_second.rst",125550,,,,
+setup,-31.9,-875.5,5.8,,0,,"run 18: release 1.0 after its hold ECO, routed repair last (the flow's order); -22.5 ps read at SS alone; closure_second.rst",125550,183845,,16756,
