@@ -7,10 +7,12 @@ connect and clock the copies. The ports and their behaviour are specified in
 the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
 specification, section Clocks, resets and modes.
 
-Every figure here comes from release 1.0, the layout that ``make signoff``
-built from commit 6268997 in a clean clone (run record Release 1.0,
-``runs/release_1_0.rst``), and says so. Where release 1.0 did not measure a
-figure, we say that too.
+Every figure here comes from release 1.1, the layout that ``make signoff``
+built from commit d79074b in a clean clone (run record Release 1.1,
+``runs/release_1_1.rst``), and says so. Release 1.1 shares every stage up
+to the hold ECO with release 1.0, so its pins, clock tree, chains and grid
+are release 1.0's. Where release 1.1 did not measure a figure, we say that
+too.
 
 Outline and pins
 ----------------
@@ -33,10 +35,11 @@ straps. The pins are laid out by the data flow:
 
 Every pin is a minimum shape that touches the die edge: 0.084 by 0.024 um on
 M4, 0.024 by 0.084 um on M5 and 0.032 by 0.070 um for ``clk`` on M7. The
-table below is printed by ``python3 flow/pin_map.py build/flow/final/iau.def``
-from the final DEF of release 1.0. Positions are pin centres along the
-edge, y on the west and east edges and x on the north and south edges, in um
-from the lower left corner.
+table below is printed by ``python3 flow/pin_map.py
+build/flow/final/iau.def`` from the final DEF of release 1.1 (the same as
+release 1.0's). Positions are pin centres along the edge, y on the west and
+east edges and x on the north and south edges, in um from the lower left
+corner.
 
 ===== ===== ========================== ==== ======== =======
 edge  layer port                       pins first um last um
@@ -99,7 +102,8 @@ um. Each kept track carries a routing blockage exactly one minimum wire wide
 across the die, which the router, the power grid and every later repair
 respect. The routed rule report (``make rule-report-routed``), which counts
 signal shapes on kept tracks, is not part of ``make signoff``. It was run on
-its own on the routed DEF of release 1.0, before the hold ECO, and found no
+its own on the routed DEF of release 1.0 (the same as release 1.1's),
+before the hold ECO, and on the final DEF of release 1.1, and found no
 signal shape on a kept track. The block still uses the tracks beside each
 kept track, so a chip wire on a kept track must be of minimum width
 (0.032 um).
@@ -138,7 +142,7 @@ port            edge   layer position      period
 the block's trunk never drops below M6. ``clk`` and ``ring_clk`` are
 asynchronous to each other.
 
-The insertion delay from each clock pin to the registers of release 1.0,
+The insertion delay from each clock pin to the registers of release 1.1,
 from the final layout with its nominal extraction (``make clock-report``,
 written to ``build/flow/reports/clocks/``), is:
 
@@ -154,7 +158,7 @@ clock        corner sinks  min ps   mean ps   max ps   spread ps
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The chip therefore times its side of
 each channel against the arrival at the ``clk`` pin plus the mean insertion
-delay above (412.6 ps at SS and 245.8 ps at FF in release 1.0).
+delay above (412.6 ps at SS and 245.8 ps at FF in release 1.1).
 
 The registers that an interface's inputs feed, and those that drive its
 outputs, must lie within the larger of 5% of their clock's period and 30 ps
@@ -164,7 +168,7 @@ of that clock's mean arrival, at both corners. This window is 45 ps on
 the estimated tree at the slow corner and stops if one lies outside the
 window, so no layout is routed with such a register. ``flow/clock_report.tcl``
 then judges the final layout at both corners and fails on a register
-outside the window. In release 1.0 the worst port registers of the final
+outside the window. In release 1.1 the worst port registers of the final
 layout lie at these offsets from the mean:
 
 ============== ============ ========= ========== ========== =======
@@ -286,8 +290,8 @@ Power
 The block's supply pins are its M8 and M9 straps over the whole core, and
 the chip's grid connects to the M9 straps from above. The table is printed
 by ``python3 flow/pin_map.py build/flow/final/iau.def --table supply`` from
-the final DEF of release 1.0. Positions are strap centres, x for vertical
-straps and y for horizontal ones.
+the final DEF of release 1.1 (the same as release 1.0's). Positions are
+strap centres, x for vertical straps and y for horizontal ones.
 
 ======= ===== ========== ====== ======== ======== ======= ========
 net     layer direction  straps width um first um last um pitch um
@@ -327,14 +331,14 @@ The specification limits static IR drop to 3% of the supply on each rail,
 with each SRAM at 3 mW and all of them active. Sign-off feeds each supply
 net at the block's M9 pins and holds the drop below them to the whole 3%,
 so the drop in the chip's grid down to the M9 straps comes on top. The
-sign-off of release 1.0 meets the limit on both rails (static analysis,
+sign-off of release 1.1 meets the limit on both rails (static analysis,
 ``ir`` check), with the worst drop at an SRAM's supply pins:
 
 ===== =============== ===== =============================== ======
 rail  drop            limit worst place                     result
 ===== =============== ===== =============================== ======
 VDD   1.01% (7.09 mV) 3%    (187.3, 122.8) um, line macro 0 pass
-VSS   1.22% (8.56 mV) 3%    (23.5, 52.7) um, bitmap macro 0 pass
+VSS   1.22% (8.53 mV) 3%    (23.5, 52.7) um, bitmap macro 0 pass
 ===== =============== ===== =============================== ======
 
 Scan
@@ -389,25 +393,28 @@ make the scan ports false paths, and reading the shift constraints over them
 does not take that back, so both repairs remove those exceptions from the
 scan ports before they read the shift constraints. The hold ECO then adds
 delay cells behind the buffer of any scan input that is still short of the
-ECO's hold margin at either corner.
+ECO's hold margin at either corner. The setup repair that follows the hold
+ECO times the functional mode only, so its stage reports shift-mode timing
+at both corners when it ends (``build/flow/setup.rpt``).
 
-In release 1.0 the clock tree stage found 8 ends short of shift-mode hold
-(worst -50.2 ps) and the hold ECO found 3 (worst -2.6 ps), and no scan
-input needed a delay cell. Every scan input of the final DEF reaches its
-chain through its buffer. The sign-off meets shift-mode hold at every
-corner, and its worst hold path in shift mode starts at a scan input:
+In release 1.0 and 1.1 the clock tree stage found 8 ends short of
+shift-mode hold (worst -50.2 ps) and the hold ECO found 3 (worst -2.6 ps),
+and no scan input needed a delay cell. Every scan input of the final DEF
+reaches its chain through its buffer. The sign-off of release 1.1 meets
+shift-mode hold at every corner, and at TT and FF its worst hold path in
+shift mode starts at a scan input:
 
-====== ========== ===========================================================
+====== ========== ==================================================================
 corner hold slack worst path, shift mode
-====== ========== ===========================================================
-SS     +21.7 ps   ``scan_in[12]`` to ``u_core.u_l2if.g_entry[0].data[72]``
-TT     +9.7 ps    the same
-FF     +2.7 ps    the same
-====== ========== ===========================================================
+====== ========== ==================================================================
+SS     +19.3 ps   ``u_core.u_linebuf.line_slot[2]`` to the scan input of ``line_loaded[2]``
+TT     +8.5 ps    ``scan_in[12]`` to ``u_core.u_l2if.g_entry[0].data[72]``
+FF     +3.7 ps    the same
+====== ========== ==================================================================
 
 The chip's scan wiring can therefore count on the block's input hold in
 shift mode. It holds for the minimum input delay of 0, counted like every
-port budget from the mean clock arrival at the registers, with 2.7 ps to
+port budget from the mean clock arrival at the registers, with 3.7 ps to
 spare at FF.
 
 The hold repairs of both modes left 27,125 hold buffers in the final
@@ -448,22 +455,22 @@ the two SRAM masters       0.90  1.10  the macros' own delay arcs
 The SRAM derate is given with ``-cell_delay``, so it widens the
 clock-to-output delay (218 ps becomes 239.8 ps late and 196.2 ps early) but
 leaves the 50 ps setup and hold checks at the macro pins as the view gives
-them, as the path reports of release 1.0 show.
+them, as the path reports of release 1.1 show.
 
-The SRAM paths of release 1.0, from ``flow/risk_report.tcl`` on the final
+The SRAM paths of release 1.1, from ``flow/risk_report.tcl`` on the final
 database with its nominal extraction, are all estimates:
 
 =================== ======================== =========== =========== ===========
 paths               SS setup ps              SS hold ps  FF setup ps FF hold ps
 =================== ======================== =========== =========== ===========
-into the macros     -21.1, 18 ends fail      +86.9       +276.7      +15.5
-out of the macros   -51.5, 137 ends fail     +76.3       +162.9      +132.6
+into the macros     -5.0, 7 ends fail        +88.3       +277.1      +15.3
+out of the macros   -20.4, 57 ends fail      +76.3       +206.2      +132.6
 =================== ======================== =========== =========== ===========
 
 The worst setup path into the macros is the bitmap address from the intake's
-TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 2), and the worst
-out of them runs from bitmap macro 0 to ``u_core.u_collide.cl_dword_mask``.
-The hold margin at FF into the macros (+15.5 ps, on the write data of
+TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 0), and the worst
+out of them runs from bitmap macro 3 to ``u_core.u_collide.cl_dword_mask``.
+The hold margin at FF into the macros (+15.3 ps, on the write data of
 bitmap macro 0) rests wholly on the typical 50 ps hold.
 
 Hand-off views
@@ -563,17 +570,17 @@ reconvergence pessimism removal (CRPR). The view cannot carry the CRPR
 credit for the clock path that a port register shares with the reference
 register, so its output slacks read lower than the flat run with CRPR by
 that credit. The 2 ps covers the interpolation in the view's tables, which
-reached 1.26 ps at SS in release 1.0. It is a quarter of the 8 ps hold
+reached 1.27 ps at SS in release 1.1. It is a quarter of the 8 ps hold
 uncertainty, so an arc that is off by enough to matter at the chip level
-fails. Slack of the view less that of the flat run, in release 1.0, in ps:
+fails. Slack of the view less that of the flat run, in release 1.1, in ps:
 
 ====== ============= ============= ============= ============= =====================
 corner inputs setup  inputs hold   outputs setup outputs hold  outputs, flat with
                                                                CRPR (setup, hold)
 ====== ============= ============= ============= ============= =====================
-SS     -0.67 to 0.01 -0.01 to 0.01 -1.26 to 0.50 -0.85 to 0.00 -19.4 to -10.5
-TT     -0.40 to 0.01 -0.01 to 0.01 -0.67 to 0.32 -0.52 to 0.00 -14.6 to -8.2
-FF     -0.52 to 0.01 -0.01 to 0.01 -0.66 to 0.16 -0.48 to 0.00 -12.4 to -7.0
+SS     -0.83 to 0.01 -0.01 to 0.01 -1.27 to 0.50 -0.85 to 0.00 -18.1 to -10.5
+TT     -0.67 to 0.01 -0.01 to 0.01 -0.67 to 0.38 -0.52 to 0.00 -14.6 to -8.1
+FF     -0.61 to 0.01 -0.01 to 0.01 -0.66 to 0.16 -0.48 to 0.00 -10.7 to -7.0
 ====== ============= ============= ============= ============= =====================
 
 The SDC views, the netlist and the SPEF have no check of their own here.

@@ -332,9 +332,9 @@ Known risks
 -----------
 
 The requirements name four risks of this design. For each we give the
-figures of a named run that show how it ended, now release 1.0 (built by
-``make signoff`` from commit 6268997 in a clean clone, run record Release
-1.0, ``runs/release_1_0.rst``), taken from its final database and nominal
+figures of a named run that show how it ended, now release 1.1 (built by
+``make signoff`` from commit d79074b in a clean clone, run record Release
+1.1, ``runs/release_1_1.rst``), taken from its final database and nominal
 extraction. The figures that the flow's own reports do not give come from
 ``flow/risk_report.tcl``, which the router runs on a final database and its
 SPEF (``FLOW_LAYOUT``, ``FLOW_SPEF``) and which writes
@@ -355,7 +355,7 @@ divided by its free tracks times their length in the region, with the M5
 supply straps not taken off.
 
 =============================================== ================================ ==============================
-figure                                          release 1.0                      from
+figure                                          release 1.1                      from
 =============================================== ================================ ==============================
 global route, last incremental pass             overflow of 1,168 before its     ``build/flow/groute.log``
                                                 rerouting passes (the figure
@@ -365,28 +365,31 @@ global route, last incremental pass             overflow of 1,168 before its    
                                                 (47.9, 54.7) um beside the
                                                 residency channel
 router violations                               35,380 after the first pass, 0   ``build/flow/route.log``,
-                                                at the end, 0 after the hold ECO ``route_drc.rpt``,
-                                                and after fill                   ``eco_drc.rpt``,
+                                                at the end, 0 after the hold     ``route_drc.rpt``,
+                                                ECO, the setup repair and fill   ``eco_drc.rpt``,
+                                                                                 ``setup.log``,
                                                                                  ``final/fill_drc.rpt``
-rule report, routed                             0.0 um trunk wire below M6, 0    ``make rule-report-routed``
-                                                signal shapes on kept tracks, 0
+rule report, routed                             0.0 um trunk wire below M6, 0    ``make rule-report-routed``,
+                                                signal shapes on kept tracks, 0  ``flow/rule_report.py``
                                                 padded cells short of their
                                                 sites, on the routed DEF before
-                                                the hold ECO
+                                                the hold ECO and on the final
+                                                DEF
 trunk nets                                      56                               ``build/flow/cts.rpt``
-wire use in the line region, M5, M6, M7         38.7%, 43.1%, 48.1%              ``risk_report.tcl``
+wire use in the line region, M5, M6, M7         38.8%, 43.1%, 48.1%              ``risk_report.tcl``
 wire use over the die, M5, M6, M7               28.2%, 36.7%, 36.7%              ``risk_report.tcl``
 trunk wire in the line region                   209.9 um on M6, 179.8 um on M7   ``risk_report.tcl``
 =============================================== ================================ ==============================
 
-The crossbar routed without a violation in release 1.0. The routed rule
+The crossbar routed without a violation in release 1.1. The routed rule
 report, which ``make signoff`` does not run, was run on its own on the
-routed DEF, and every count in it is zero. It did not see the wiring of the
-hold ECO and of fill. The line region is fuller than the die as a whole,
-most of all on M7, at 48.1% of its free tracks against 36.7%, while the
-global router's worst congestion lay beside the residency channel. The
-router keeps no place for the violations of its first pass, so the share of
-the line region in them is not known.
+routed DEF, and ``flow/rule_report.py`` on the final DEF, which also
+carries the hold ECO, the setup repair and fill. Every count in both is
+zero. The line region is fuller than the die as a whole, most of all on M7,
+at 48.1% of its free tracks against 36.7%, while the global router's worst
+congestion lay beside the residency channel. The router keeps no place for
+the violations of its first pass, so the share of the line region in them
+is not known.
 
 Same-dword loop
 ~~~~~~~~~~~~~~~
@@ -402,22 +405,22 @@ ALU and registers the new value.
 ============================ ==================== ========= ===== =============
 group                        ends                 slack     cells failing ends
 ============================ ==================== ========= ===== =============
-EX1 compare                  ``ex2_forward``      +161.9 ps 10    0
-EX1 line view                ``ex2_value``        -35.8 ps  13    143
-EX2 select and ALU           ``result_new``       -16.4 ps  20    17
-EX2 from forward select      ``result_new``       -3.0 ps   28    5
-whole block                                       -58.6 ps  29    691
+EX1 compare                  ``ex2_forward``      +161.8 ps 10    0
+EX1 line view                ``ex2_value``        -8.2 ps   12    23
+EX2 select and ALU           ``result_new``       -10.7 ps  25    8
+EX2 from forward select      ``result_new``       -1.3 ps   25    4
+whole block                                       -22.5 ps  17    148
 ============================ ==================== ========= ===== =============
 
-The line view in EX1 still holds the loop. Its worst path runs from lane
-0's ``result_new`` to lane 4's ``ex2_value``, and its capture clock arrives
-54.1 ps before its launch clock. EX2 misses by 16.4 ps at 17 ends, on a path
-from lane 1's ``result_new`` through an inverter and a buffer, the select
-and the ALU's adder to lane 7's ``result_new``, whose capture clock arrives
-54.5 ps before its launch clock. From the forward select EX2 misses by
-3.0 ps at 5 ends. The compare in EX1 has margin. None of these is the
-block's worst path, which runs from ``u_intake.head_q`` back to
-``u_intake.head_q``.
+EX2 now holds the loop. It misses by 10.7 ps at 8 ends, on a path from
+lane 5's ``result_new`` through an inverter, the select and the ALU's adder
+to lane 3's ``result_new``, whose capture clock arrives 54.2 ps before its
+launch clock. The line view in EX1 misses by 8.2 ps at 23 ends. Its worst
+path runs from lane 1's ``result_new`` to lane 5's ``ex2_value``, and its
+capture clock arrives 50.0 ps before its launch clock. From the forward
+select EX2 misses by 1.3 ps at 4 ends. The compare in EX1 has margin. None
+of these is the block's worst path, which runs from the input
+``req_rid[4]`` to ``u_intake.head_q``.
 
 Residency fanout
 ~~~~~~~~~~~~~~~~
@@ -426,33 +429,35 @@ In RL the residency bit of each of a group's lines (up to four) is picked
 from the 128-bit bitmap words and spread to all 16 lanes. It sets each
 lane's status (``cl_status``) and OK flag (``cl_ok``), which lets the lane's
 atomic be applied and so write the line, and it feeds the CL decision
-registers. The words leave the four bitmap macros on 512 nets with 1,849
+registers. The words leave the four bitmap macros on 512 nets with 1,825
 loads. Every end that they reach in the cycle:
 
 ==================================== ==== ========= ===== =================
 end registers                        ends slack     cells buffers and
                                                           inverters, deepest
 ==================================== ==== ========= ===== =================
-``u_core.u_collide.cl_dword_mask``   128  -51.5 ps  24    10
-``u_core.u_collide.cl_first_line``   2    -41.5 ps  21    7
-``u_core.u_collide.cl_status``       16   -29.1 ps  23    9
-``u_core.u_collide.cl_needed``       4    -19.4 ps  20    7
-``u_core.u_collide.cl_ok``           16   -16.9 ps  23    9
-``u_core.u_collide.cl_loadable``     4    -14.0 ps  20    8
-``u_residency.queue_pending_q``      12   -4.9 ps   20    6
-``u_residency.used_q``               2    +23.8 ps  19    4
-``u_residency.tail_q``               2    +25.5 ps  19    4
-``u_intake.rl_resident_q``           4    +176.4 ps 13    4
+``u_core.u_collide.cl_dword_mask``   128  -20.4 ps  25    10
+``u_core.u_collide.cl_first_line``   2    -14.1 ps  22    8
+``u_core.u_collide.cl_needed``       4    +0.3 ps   24    10
+``u_core.u_collide.cl_status``       16   +2.8 ps   23    11
+``u_core.u_collide.cl_loadable``     4    +4.3 ps   24    10
+``u_core.u_collide.cl_ok``           16   +5.1 ps   23    11
+``u_residency.queue_pending_q``      12   +14.9 ps  21    4
+``u_residency.used_q``               2    +42.9 ps  20    5
+``u_residency.tail_q``               2    +45.2 ps  20    5
+``u_intake.rl_resident_q``           4    +170.5 ps 13    4
 ==================================== ==== ========= ===== =================
 
 The paths that spread the bit to the lanes' status and OK flags pass at
-most nine buffers and inverters, and those to the dword masks ten, hold
-buffers included. On the worst path to a lane's status the macro takes
-239.8 ps from its clock, and the macro pin's net of 42.3 fF with the first
-gate behind it another 139.7 ps. None of the seven buffers and inverters
-behind that gate is a hold buffer. Routed at SS, the macro's clock arrives
-22.3 ps ahead of the register mean, against a lead of 50 ps aimed for. All
-of these figures rest on the SRAM's typical view and are estimates.
+most eleven buffers and inverters, and those to the dword masks ten, hold
+buffers included. Only the dword masks and the first-line registers miss.
+On the worst path to a lane's status the macro takes 239.8 ps from its
+clock, and the macro pin's net of 21.3 fF with the first gate behind it
+another 67.7 ps. None of the four buffers and inverters behind that gate is
+a hold buffer. Both worst paths start at bitmap macro 3, whose clock,
+routed at SS, arrives 52.8 ps after the register mean, against a lead of
+50 ps aimed for. All of these figures rest on the SRAM's typical view and
+are estimates.
 
 Root-level clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +465,7 @@ Root-level clock gates
 The idle limit puts the RTL's own clock gates (``*.u_icg``) on the trunk,
 one for each group of registers that idles together. The trunk above them
 keeps switching when all of them are closed, and a gate with a shallow
-subtree saves little below it. The subtrees of ``clk`` in release 1.0, by
+subtree saves little below it. The subtrees of ``clk`` in release 1.1, by
 the deepest level of cells between a gate and its sinks:
 
 ================ ===== ====== ================== ========================================
@@ -484,12 +489,12 @@ Of the clock tree's cells, 773 lie above the 61 root gates or beside them on
 the way to ungated sinks, and 2,486 lie below them.
 
 ============================================= ========================
-figure                                        release 1.0, TT
+figure                                        release 1.1, TT
 ============================================= ========================
-idle standard-cell power                      6.941 mW
-of which the clock network                    3.732 mW
-workload standard-cell power                  63.123 mW
-idle against workload (limit 15%)             11.00%, pass
+idle standard-cell power                      6.898 mW
+of which the clock network                    3.731 mW
+workload standard-cell power                  63.029 mW
+idle against workload (limit 15%)             10.94%, pass
 ``clk`` edges at its sinks in idle            6.4% of cycles
 ============================================= ========================
 

@@ -13,7 +13,7 @@ and 10 ran in the project's build folder.
 Where the skew came from
 ------------------------
 
-We first wrote the latency breakdown of run 5 with ``flow/clock_report.tcl``
+The latency breakdown of run 5 was first written with ``flow/clock_report.tcl``
 (subtree table added for this), once on the clock tree stage's database with
 placement-estimated wires and once on the final layout with its SPEF. The
 tree builder itself reported 33.9 ps of skew (CTS-0901, 418.0 to 451.9 ps),

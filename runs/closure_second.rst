@@ -1,7 +1,7 @@
 Second closure runs
 ===================
 
-Runs 11 to 18 start from release 1.0 (commit 6268997, ``release_1_0.rst``),
+Runs 11 to 19 start from release 1.0 (commit 6268997, ``release_1_0.rst``),
 whose sign-off missed setup at SS by 48.6 ps on 325 ends and whose routed
 register skew (56.1 ps at SS) and estimate-to-routed gap (33.9 ps) missed
 the clock targets of 45 ps and 15 ps. All figures are at SS in func mode
@@ -84,6 +84,18 @@ router's own check finds no violation. The flow keeps this order. Two
 variants of run 12 changed little: a setup margin of 15 ps (run 13) gave
 -30.1 ps but -3.87 ns, and the router's high effort (run 14) gave the same
 layout.
+
+Release 1.1, the layout of this flow from a clean clone, reads -34.7 ps
+at sign-off on 106 ends (-0.99 ns), against -48.6 ps on 325 ends for
+release 1.0 (``release_1_1.rst``). Its worst paths are request inputs
+into ``u_intake.head_q``, which the flow's own timing reads about 12 ps
+better. The sign-off's input budget counts from a reference register's
+clock arrival, derated late, against the port register's, derated early,
+with no credit for the clock path that the two share. The flow's timer
+gives that credit, 0 to 17.3 ps at SS by the hand-off Liberty check. Run
+19 gave the repair 15 ps more on every port budget to make up for it: the
+repair kept one round and ended at -43.2 ps and -5.71 ns, so it was not
+taken.
 
 What is left after the routed repair (one corner, run 12; run 18 has the
 same cones):

@@ -57,3 +57,7 @@ setup,-52.8,-23986.2,2.2,,,,"run 15 after the routed repair; closure_second.rst"
 route,-51.0,-9463.5,-6.1,,,,"run 17: residency gate at its macros' clock pin centroid; closure_second.rst",125550,,,,
 setup,-28.4,-2240.7,2.3,,,,"run 17 after the routed repair, not taken; closure_second.rst",125550,,,,
 setup,-31.9,-875.5,5.8,,0,,"run 18: release 1.0 after its hold ECO, routed repair last (the flow's order); -22.5 ps read at SS alone; closure_second.rst",125550,183845,,16756,
+setup,-43.2,-5707.2,7.7,,,,"run 19: run 18 with 15 ps more on every port budget in the repair, not taken; closure_second.rst",125550,,,,
+route,-59.2,-8104.5,-2.6,,0,,"release 1.1 (d79074b), extracted, before the hold ECO, same as release 1.0; release_1_1.rst",125550,,,,
+eco,-58.3,-8259.5,23.4,,0,,"release 1.1 after the hold ECO (7,391 cells); release_1_1.rst",125550,,,,
+setup,-31.9,-875.5,5.8,,0,,"release 1.1 after the routed repair; sign-off -34.7 ps on 106 ends, -0.99 ns, hold met in both modes; release_1_1.rst",125550,184042,27125,16756,288706

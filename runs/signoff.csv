@@ -6,13 +6,13 @@ iau,bench_idle_end_ns,2993.4
 iau,bench_idle_start_ns,293.4
 iau,bench_steady_end_ns,1677.6
 iau,bench_steady_start_ns,756
-iau,cell_area_um2,24936.2
+iau,cell_area_um2,24963.2
 iau,core_area_um2,101547
 iau,die_area_um2,105088
-iau,hold_slack_ns,0.002723
+iau,hold_slack_ns,0.003741
 iau,lane_throughput,1
 iau,period_ns,0.9
-iau,power_mw,199.02
-iau,setup_slack_ns,-0.048584
+iau,power_mw,198.943
+iau,setup_slack_ns,-0.034683
 iau,synth_cells,125526
-iau,wire_length_um,2.68995e+06
+iau,wire_length_um,2.69103e+06
