@@ -1,7 +1,7 @@
 Second closure runs
 ===================
 
-Runs 11 to 19 start from release 1.0 (commit 6268997, ``release_1_0.rst``),
+Runs 11 to 20 start from release 1.0 (commit 6268997, ``release_1_0.rst``),
 whose sign-off missed setup at SS by 48.6 ps on 325 ends and whose routed
 register skew (56.1 ps at SS) and estimate-to-routed gap (33.9 ps) missed
 the clock targets of 45 ps and 15 ps. All figures are at SS in func mode
@@ -95,7 +95,10 @@ with no credit for the clock path that the two share. The flow's timer
 gives that credit, 0 to 17.3 ps at SS by the hand-off Liberty check. Run
 19 gave the repair 15 ps more on every port budget to make up for it: the
 repair kept one round and ended at -43.2 ps and -5.71 ns, so it was not
-taken.
+taken. A probe of the router's own forecast of sign-off in the repair
+(run 20, its defaults with port delays held fixed) read -790.1 ps of setup
+and -100.6 ps of hold on release 1.1's layout after the hold ECO, against
+the sign-off's -34.7 ps and +3.7 ps, so it was stopped after one round.
 
 What is left after the routed repair (one corner, run 12; run 18 has the
 same cones):
