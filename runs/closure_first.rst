@@ -16,7 +16,7 @@ Where the skew came from
 The latency breakdown of run 5 was first written with ``flow/clock_report.tcl``
 (subtree table added for this), once on the clock tree stage's database with
 placement-estimated wires and once on the final layout with its SPEF. The
-tree builder itself reported 33.9 ps of skew (CTS-0901, 418.0 to 451.9 ps),
+tree builder itself reported 33.9 ps of skew (418.0 to 451.9 ps),
 but the estimated report of the same stage's output, taken after the steps
 that follow the build, read 106.1 ps, and routing added little to that:
 

@@ -14,9 +14,9 @@ their own at four; run 12 ran at both counts with the same figures.
 Where release 1.0's time went
 -----------------------------
 
-The router's ``report_failing_paths`` on release 1.0's final layout (one
-corner) splits each failing register's worst path into clock skew, logic,
-buffers and wire:
+The router's failing-path report on release 1.0's final layout (one corner)
+splits each failing register's worst path into clock skew, logic, buffers
+and wire:
 
 =========================================== ======== ======= ======= ======= ========
 capture (launch)                            slack ps skew ps logic   wire ps distance
@@ -161,7 +161,7 @@ run                                       tree skew  global      routed      aft
                                           (builder)  route WNS   WNS / TNS   routed repair
 ========================================= ========== =========== =========== ===========
 release 1.0 flow (run 12)                 29.6       -42.7       -59.2/-8.1  -31.4/-1.4
-run 11: rules, ``-max_skew 40``           29.4       -66.5       -75.6/-37.9 -43.3/-15.7
+run 11: rules, 40 ps skew limit           29.4       -66.5       -75.6/-37.9 -43.3/-15.7
 run 15: rules                             46.0       -87.7       -68.6/-30.3 -52.8/-24.0
 ========================================= ========== =========== =========== ===========
 
@@ -173,11 +173,11 @@ open.
 
 Register skew. Three attempts, none adopted:
 
-- ``-max_skew 40`` on the tree builder. On release 1.0's placement it
+- A skew limit of 40 ps on the tree builder. On release 1.0's placement it
   changed nothing: the builder's own skew was already 29.6 ps and it
-  foresaw 25.5 ps more from routing (CTS-0912). With the rules estimates
-  it cut the builder's skew from 46.0 to 29.4 ps and the layout ended
-  worst of the three (run 11 above).
+  foresaw 25.5 ps more from routing (``tools/log_excerpts.rst``). With the
+  rules estimates it cut the builder's skew from 46.0 to 29.4 ps and the
+  layout ended worst of the three (run 11 above).
 - The router's clock tree repair on the routed layout after the routed
   repair, with a 40 ps limit (run 16): its first round was taken back, its
   second cut skew by its own count from 144.3 to 123.7 ps (clock gates'
