@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed three ways (ordinary operation; limits, errors and mode
 changes; budgets) by reviewers who had only the requirements and the plan. A
-second reading of the plan added R2-1 to R2-5. Each row gives the failing
+second reading of the plan added R2-1 to R2-5, and a review of an input
+register ahead of TM (``runs/closure_third.rst``) found R3-1 in the RTL as
+it stands. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that
 covers it. Bench runs are named by their plusargs.
 
@@ -154,3 +156,18 @@ covers it. Bench runs are named by their plusargs.
        one pass a cycle. At the chosen 8 lanes a line changes every four
        passes, and three working lines do.
      - Bench ``test=workload`` (``atomics_per_cycle``, latency 9 at 8 lanes)
+   * - R3-1
+     - After 16 ready cycles the intake stops, but every beat already
+       accepted still issues ahead of the replay. With a beat parked on a
+       missing line and hit beats offered back to back, the wait from ready
+       to issue was 21 cycles under paced 16-lane beats of two passes, 35
+       under 8-lane beats on three lines and 51 under 8-lane beats on one
+       dword, against the 24 cycles that R2-3 promised. Pacing counts only
+       lanes per ALU lane, so beats of several passes keep the issue stage.
+     - medium
+     - Open. The bound is now stated for one-pass hit traffic, and the
+       longer waits are listed in ``interface.rst``. A fix would let the
+       replay take the issue stage ahead of the next direct beat once it has
+       waited 16 cycles.
+     - Bench ``test=miss`` (``fill under sustained hits`` answers 3 cycles
+       inside its bound). The multi-pass streams are not covered.

@@ -341,8 +341,12 @@ the 10-cycle latency target of the requirements, listed as open.
 
 A beat that misses (a line not buffered, or a dword held) is parked. Parked
 beats are replayed in order of acceptance once all their lines are valid, and
-a parked beat that is ready is replayed within 24 cycles, since the unit
-stops taking new beats until it has issued.
+a parked beat that has been ready for 16 cycles stops the intake until it
+has issued. Beats accepted before that still issue ahead of it, so the wait
+from ready to issue depends on their passes. Under one-pass hit beats it is
+at most 24 cycles. Under hit beats of several passes it is longer, which is
+listed as open: a review measured 21 cycles under paced two-pass beats, 35
+under 8-lane beats on three lines and 51 under 8-lane beats on one dword.
 
 Cases that meet on one address or resource
 ------------------------------------------

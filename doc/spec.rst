@@ -152,8 +152,10 @@ one-bit order FIFO of 128 entries in flops records which bank holds the next
 beat. The head beat is read ahead into a replay register and replays when all
 its lines are valid. It takes the issue stage in a cycle that no direct beat
 needs. If it has been ready for 16 cycles the intake stops taking beats until
-it has issued, so that a ready parked beat issues within 24 cycles however
-dense the hit traffic. When a replayed beat issues, its lines are walked one
+it has issued, so that a ready parked beat issues within 24 cycles under
+one-pass hit traffic. The beats already accepted issue first, so under hit
+beats of several passes the wait is longer (``interface.rst``, Latency and
+throughput). When a replayed beat issues, its lines are walked one
 a cycle: the parked count of each goes down and the beat's own dwords are
 released. A dword that two parked beats of one slot hold stays held until
 the later one replays.
