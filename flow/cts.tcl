@@ -154,12 +154,8 @@ proc best_tap {candidates x y aim extra units} {
 }
 
 # A tap is a chain of buffers from the tapped net to the macro, one for each
-# stretch of sram_tap_reach, so that a macro in a gated domain can take its
-# clock from that domain's own subtree. The first buffer stands at the tapped
-# driver and the others follow evenly along the way. A first buffer part way
-# out hangs that stretch of wire on the tapped net and delays every register
-# below it: with three taps on the residency gate's output, that gate's
-# subtree was routed 43 ps later than with the first buffers at the driver.
+# stretch of sram_tap_reach, placed evenly along the way, so that a macro in
+# a gated domain can take its clock from that domain's own subtree.
 proc place_tap {block sram index chain candidate x y units} {
   lassign $candidate net arrival driver_x driver_y
   set pin [$sram findITerm clk]
@@ -179,7 +175,7 @@ proc place_tap {block sram index chain candidate x y units} {
     $output_net setSigType CLOCK
     [$cell findITerm A] connect $input_net
     [$cell findITerm Y] connect $output_net
-    set share [expr {($step - 1.0) / $count}]
+    set share [expr {($step - 0.5) / $count}]
     $cell setLocation [expr {round($driver_x + $share * ($x - $driver_x))}] [expr {round($driver_y + $share * ($y - $driver_y))}]
     $cell setPlacementStatus PLACED
     lappend chain $cell
