@@ -25,8 +25,8 @@ The request inputs reach ``u_intake.head_q`` through the resource table's
 32-way read and the carry of each lane's low tile bits, after a 360 ps input
 budget. The sign-off counts the reference register's late clock against
 the head register's early one and gives no credit for the shared clock
-path, so these ends miss by up to 17 ps more than in the flow. We tried the
-register stage that this calls for, on branch ``rtl-tr`` (commit 8c3f24e):
+path, so these ends miss by up to 17 ps more than in the flow. The register
+stage that this calls for was tried on branch ``rtl-tr`` (commit 8c3f24e):
 
 - every accepted beat goes into a plain input register, so the request
   inputs drive flip-flops only
@@ -96,9 +96,36 @@ hold buffers on SRAM inputs          379           1,112         1,077
 Run 26 also put the last buffer half a stretch short of the macro, so that
 the far macros' last wire is shorter. Bitmap 3 was still clocked 70.1 ps
 after the register mean at the tree stage (89.8 in run 24, 61.5 in release
-1.1), and TNS was three times worse, so it was not taken. Run 24's change
-is release 1.2's. The skew moved toward the 45 ps aim, and the extra hold
-buffers sit on the inputs of the late far residency macros.
+1.1), and TNS was three times worse, so it was not taken. The skew moved
+toward the 45 ps aim, and the extra hold buffers sit on the inputs of the
+late far residency macros.
+
+Sign-off of run 24's flow
+-------------------------
+
+Run 24's change (commit 3c2b0d4) went through one ``make signoff`` in a
+clean clone with an empty build folder, as a release candidate. The flow
+repeated run 24 exactly (after the routed repair -33.3 ps, -1.43 ns, 161
+ends; hold +21.4 ps). Every check but slack and the constraint audit
+passed, as in release 1.1, and so did the project's own reports (SLVT
+10.19% of 185,497 cells, idle ratio 10.94%, port skew). Setup at SS read:
+
+================================================ ============= =============
+sign-off, setup at SS, func mode                 release 1.1   candidate
+================================================ ============= =============
+worst slack                                      -34.7 ps      -42.1 ps
+ends missing                                     106           171
+total negative slack                             -0.99 ns      -1.49 ns
+``req_rid`` to ``u_intake.head_q``, ``spare_q``  -34.7 ps (28) -42.1 ps (49)
+bitmap ``rd_out`` to ``u_collide.cl_dword_mask`` -26.1 ps (59) -21.2 ps (67)
+``u_collide.held_bits`` to ``u_issue``           -21.3 ps      -11.4 ps
+================================================ ============= =============
+
+The residency cones gained what the tree promised, but the request inputs,
+whose budgets follow the clock's latency at the intake registers, lost 7.4
+ps, and the worst slack and the count of failing ends grew. The change was
+reverted (commit 9cc1ef2) and release 1.1 stands; its flow is again the
+flow of ``main``.
 
 Tree on extraction-rule estimates (run 25)
 ------------------------------------------
@@ -119,5 +146,5 @@ What was not run
 
 No run on the branch went past the routed repair, so none of runs 21 to 23
 has a sign-off, a scan shift simulation or an equivalence check of its
-layout. Runs 24 to 26 stopped at the routed repair as well, and only run
-24's flow went on to release 1.2.
+layout. Runs 25 and 26 stopped at the routed repair as well; only run 24's
+flow went on to a sign-off, and was not taken.

@@ -61,3 +61,9 @@ setup,-43.2,-5707.2,7.7,,,,"run 19: run 18 with 15 ps more on every port budget 
 route,-59.2,-8104.5,-2.6,,0,,"release 1.1 (d79074b), extracted, before the hold ECO, same as release 1.0; release_1_1.rst",125550,,,,
 eco,-58.3,-8259.5,23.4,,0,,"release 1.1 after the hold ECO (7,391 cells); release_1_1.rst",125550,,,,
 setup,-31.9,-875.5,5.8,,0,,"release 1.1 after the routed repair; sign-off -34.7 ps on 106 ends, -0.99 ns, hold met in both modes; release_1_1.rst",125550,184042,27125,16756,288706
+setup,-86.1,-17900,,,,,"run 21: input register and TR stage (branch rtl-tr), SRAM taps of release 1.1; closure_third.rst",125170,,,,
+setup,-90.5,-15200,,,,,"run 22: run 21 with SRAM tap chains from the tapped driver; closure_third.rst",125170,,,,
+setup,-68.7,-12600,,,,,"run 23: TR stage without the collide change, taps of run 22; closure_third.rst",,,,,
+setup,-33.3,-1430,21.4,,,,"run 24: release 1.1 with SRAM tap chains from the tapped driver (3c2b0d4); sign-off -42.1 ps on 171 ends, -1.49 ns; reverted; closure_third.rst",125550,,29056,,
+setup,-23.4,-1900,,,,,"run 25: tree and taps on extraction-rule estimates, not taken; closure_third.rst",125550,,32043,,
+setup,-33.2,-4680,,,,,"run 26: run 24 with the last tap buffer half a stretch short of the macro, not taken; closure_third.rst",125550,,27484,,
