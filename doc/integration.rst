@@ -11,8 +11,8 @@ Every figure here comes from release 1.1, the layout that ``make signoff``
 built from commit d79074b in a clean clone (run record Release 1.1,
 ``runs/release_1_1.rst``), and says so. Release 1.1 shares every stage up
 to the hold ECO with release 1.0, so its pins, clock tree, chains and grid
-are release 1.0's. Where release 1.1 did not measure a figure, we say that
-too.
+are release 1.0's. Where release 1.1 did not measure a figure, this document says
+so.
 
 Outline and pins
 ----------------
@@ -241,7 +241,7 @@ channel and of both L2 channels must be reset with the core, because both
 sides start their credit counts again. A ring reset must be held for at
 least two ``ring_clk`` cycles (8 ns).
 
-After power-up we expect this sequence:
+After power-up the block expects this sequence:
 
 1. ``test_mode`` and ``scan_en`` are held at 0.
 2. ``clk`` and ``ring_clk`` run while ``rst_n`` and ``ring_rst_n`` are held

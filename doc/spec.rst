@@ -267,7 +267,7 @@ single cut on V5, V6 and V7.
 The budget is 3% of 0.7 V, 21 mV on each rail. The power check of run 5 gives
 200.9 mW. Of this, 146.7 mW is in the 24 SRAMs, which are charged their
 Liberty power plus the specified 3 mW each, so 6.1 mW (8.7 mA) a macro, and
-54.2 mW (77 mA) is in the standard cells. We use the sign-off's resistances:
+54.2 mW (77 mA) is in the standard cells. The sign-off's resistances apply:
 
 ======== ============== ======== ===============
 layer    ohm per square cut      ohm per cut
@@ -281,7 +281,7 @@ M8, M9   0.401          V8       6.3
 The SRAMs draw about five times the current per area of the logic, so they
 set the pitches. The worst case is a 16.72 um wide ``fakeram_256x128``, 84 um
 tall, that only one M5 strap of a net crosses. Its 8.7 mA leaves through
-84/p8 stacks of 28.2 ohm each, where p8 is the M8 pitch. We allow 8 mV for
+84/p8 stacks of 28.2 ohm each, where p8 is the M8 pitch. The budget allows 8 mV for
 the stacks, which needs p8 of 2.7 um or less, so the M8 pitch is 2.56 um (ten
 reserved-track periods). Each M8 strap then carries 0.27 mA at 5.6 ohm/um,
 fed from M9 straps of its net on both sides. With M9 every 10.24 um a
@@ -333,7 +333,7 @@ in ``model/``, run by ``make model`` outside CI.
 Known risks
 -----------
 
-The requirements name four risks of this design. For each we give the
+The requirements name four risks of this design. For each this section gives the
 figures of a named run that show how it ended, now release 1.1 (built by
 ``make signoff`` from commit d79074b in a clean clone, run record Release
 1.1, ``runs/release_1_1.rst``), taken from its final database and nominal
@@ -349,7 +349,7 @@ The line-select and merge crossbar carries the 1,024-bit line between the
 four line macros (x 170.6 to 203.9 um), the working lines east of them and
 the ALU lanes west of them. The macros block M1 to M4 only, so the crossbar
 crosses them on M5 to M7, where a quarter of the M6 and M7 tracks are kept
-for the chip and the clock trunks run as well. We measure the line region
+for the chip and the clock trunks run as well. The line region is measured
 from the op queue's east column and its halo to the east edge, over the line
 macros and a line channel (16 um) above and below them: x 158.4 to 256.2 um
 and y 83.4 to 326.3 um. Wire use is the signal and trunk wire on a layer

@@ -16,8 +16,8 @@ The run took 19 minutes and stopped in pdngen with ``PDN-0179`` (unable to
 repair all channels), after reporting every cell and every macro supply pin
 as cut off from the grid's pins.
 
-With the blockages removed, the same grid built in under a second, and our
-own count of supply shapes on reserved tracks (``reserved_track_hits`` in
+With the blockages removed, the same grid built in under a second, and the
+project's own count of supply shapes on reserved tracks (``reserved_track_hits`` in
 ``flow/tracks.tcl``) read 2,376 on VDD and 2,634 on VSS: every M6 landing pad of the M5 to M8
 stacks, and 60 M7 pads on VSS.
 
@@ -25,7 +25,7 @@ Diagnosis
 ---------
 
 The script placed each strap so that its edge, not its centre, sat half a
-width before the middle of a free band, because we took pdngen's
+width before the middle of a free band, because the script took pdngen's
 ``-offset`` to measure to the strap's edge. pdngen measures to the centre, so
 every M8 strap sat 0.072 um off the middle of its band and its stacks' M6 pads
 touched the reserved track (and some VSS straps on M5 did the same to M7). pdngen keeps its vias off routing blockages, found
@@ -68,7 +68,7 @@ spacing between VSS or VDD stack pads and the reserved-track blockages::
 
 The M6 pads under the 0.144 um M8 straps were 0.054 x 0.134 um. A shape that
 wide needs 0.072 um to a parallel wire on M6, not the 0.032 um minimum that
-our count used, and the pads kept only 0.045 um. We narrowed the M8 straps
+the count used, and the pads kept only 0.045 um. The M8 straps were narrowed
 to 0.072 um, which makes the pads 0.072 um tall and leaves 0.076 um, and the
 count in ``flow/tracks.tcl`` now takes the spacing from the layer's table for
 each shape's width and run length.

@@ -94,7 +94,7 @@ all power is in the clock tree and the registers, but the mapped method puts
 workload power 21% higher. Most of the gap is combinational logic (44.3
 against 32.1 mW), whose activity the timer estimates from the registers'
 without knowing how their bits are correlated. So the mapped method reads the ratio
-1.5 points low, and we removed it from the judged path. The hand-run
+1.5 points low, and it was removed from the judged path. The hand-run
 gate-level figure of 11.2% in ``full_pass_first.rst`` was not kept, and its
 settings are not known, so it cannot be compared with this one.
 
@@ -111,7 +111,7 @@ gate-level, RTL gates held open     45.877     FAIL, 69.83%
 mapped, RTL gates held open (old)   47.109     FAIL, 59.48%
 =================================== ========== =========================
 
-We also fed the scripts wrong inputs once by hand, and each stopped with an
+The scripts were also given wrong inputs once, outside make, and each stopped with an
 error: counts over the whole run instead of the window, a leaf clock net
 made unknown, a log without ``BENCH PASS``, and a pin file without the five
 pins of one register.

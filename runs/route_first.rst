@@ -51,7 +51,7 @@ clock trunk wire below M6 over 123 nets. Two causes:
   registers, so trunk nets still took M3 to M5 for their long runs, such as
   ``clknet_5_3__f_clk`` with 135.6 um on M5 and 63.2 um on M7.
 
-We now hold the trunk nets to M6 and M7 net by net (the router's per-net
+The flow now holds the trunk nets to M6 and M7 net by net (the router's per-net
 layer range, from ``tools/hooks/trunk_layers.tcl``). Rerouted from the same
 global-route database, the count fell to 0.1 um, which was the clk port's
 own M5 pin. The clk pin now sits on M7.

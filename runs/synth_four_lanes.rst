@@ -4,7 +4,7 @@ Synthesis below the lane range
 The synthesized netlist at ``ALU_LANES`` 8 holds 124,110 cells, above the
 planned 85,000 and above the 110,000 that one sign-off run of one level fits
 on this machine. The requirements allow the sizing parameter below its range
-in that case, so we synthesized the RTL of commit 49f278f with the hierarchy
+in that case, so the RTL of commit 49f278f was synthesized with the hierarchy
 kept at 4 lanes (a divisor of 16, so that no pass leaves a lane idle) and,
 for the trend only, at 6.
 

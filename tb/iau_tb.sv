@@ -13,7 +13,7 @@ module iau_tb;
   localparam int READY_LATEST = SYNC_CYCLES + SWEEP_CYCLES + 6;
   localparam int REPLAY_BOUND = 24;
   localparam int ISSUE_TO_ANSWER = 4;
-  // No time is given for moving a fill into the line buffer, so we allow 16 cycles after the fill is sampled.
+  // No time is given for moving a fill into the line buffer, so the bench allows 16 cycles after the fill is sampled.
   localparam int FILL_MOVE_ALLOWANCE = 16;
   localparam int BEAT_TIMEOUT = 5000;
   localparam int MAX_CYCLES = 400000;

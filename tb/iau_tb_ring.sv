@@ -13,7 +13,7 @@ module iau_tb_ring (
 
   localparam int RESET_SETTLE = 3;
   localparam int RESPONSE_TIMEOUT = 200;
-  // No time is given for the end of the sweep to reach the ring side. We allow a two-flop synchronizer
+  // No time is given for the end of the sweep to reach the ring side. The bench allows a two-flop synchronizer
   // and a register, and take either answer from an access that begins that close to it.
   localparam int SWEEP_END_ALLOWANCE = 3;
 
