@@ -141,6 +141,30 @@ ps, the routed subtree means lay up to 21.9 ps off the rules' estimate
 (26.1 ps off the platform's), and the layout had 32,043 hold buffers. It
 was not taken.
 
+Constraint audit alone
+----------------------
+
+The sign-off's constraint audit (``sdc``, ``exceptions``, ``clocks``,
+``constrained``) was run with ``--only`` and nothing else on the machine
+(15 cores), on the final layout that ``make gds`` built for commit 9cc1ef2,
+whose flow is release 1.1's. Extraction and the timing sessions at each
+corner took 15 minutes; the audit, one timer thread a mode at SS, started at 14:20 UTC and
+was stopped at 17:02 when the session ended:
+
+====== ================== =================== ==========================
+mode   first pass (ports) second pass (ports) rate, ports a minute
+====== ================== =================== ==========================
+func   4,287 of 4,287     2,864 of 4,287      47 first, 26 second
+shift  4,286 of 4,286     3,228 of 4,286      47 first, 30 second
+====== ================== =================== ==========================
+
+No command stalled: the audit's table grew port by port throughout. Its
+first pass took about 90 minutes a mode and the second, after the
+exceptions, goes at about half that pace, so a mode needs about 4
+hours. Its four checks stay open as ``tool:`` rows, and ``make
+constraint-check`` stands in. The placed design's early sign-off runs the
+same checks in about 4 minutes in CI and passes them.
+
 What was not run
 ----------------
 
