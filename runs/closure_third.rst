@@ -26,7 +26,7 @@ The request inputs reach ``u_intake.head_q`` through the resource table's
 budget. The sign-off counts the reference register's late clock against
 the head register's early one and gives no credit for the shared clock
 path, so these ends miss by up to 17 ps more than in the flow. The register
-stage that this calls for was tried on branch ``rtl-tr`` (commit 8c3f24e):
+stage that this calls for was tried on branch ``rtl-tr``, which was not kept:
 
 - every accepted beat goes into a plain input register, so the request
   inputs drive flip-flops only

@@ -67,3 +67,7 @@ setup,-68.7,-12600,,,,,"run 23: TR stage without the collide change, taps of run
 setup,-33.3,-1430,21.4,,,,"run 24: release 1.1 with SRAM tap chains from the tapped driver (3c2b0d4); sign-off -42.1 ps on 171 ends, -1.49 ns; reverted; closure_third.rst",125550,,29056,,
 setup,-23.4,-1900,,,,,"run 25: tree and taps on extraction-rule estimates, not taken; closure_third.rst",125550,,32043,,
 setup,-33.2,-4680,,,,,"run 26: run 24 with the last tap buffer half a stretch short of the macro, not taken; closure_third.rst",125550,,27484,,
+setup,-54.4,-722.2,4.8,,,,"run 27: repair pricing from placement on (area price 20, ends within reach closed, wide late nets); one corner -47.7 ps; skew 92.0 ps; not taken; closure_fourth.rst",125550,196154,29241,16756,286011
+setup,-32.5,-1330.2,6.1,,,,"run 28: run 27 with estimates from the extraction rules before routing; estimate within 13.8 ps, skew 89.8 ps; one corner -47.1 ps; not taken; closure_fourth.rst",125550,185643,24534,16756,291075
+setup,-34.6,-602.7,6.8,,,,"run 29: run 28 with tap chains from the tapped driver; estimate within 13.9 ps, skew 57.2 ps; one corner -51.1 ps; not taken; closure_fourth.rst",125550,185257,23942,16756,292559
+setup,-34.7,-411.8,6.9,,,,"run 30: release 1.1 with repair pricing in the routed repair alone; one corner -25.2 ps; not taken; closure_fourth.rst",125550,184237,27125,16756,288671

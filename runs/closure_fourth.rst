@@ -1,0 +1,121 @@
+Fourth closure runs
+===================
+
+Runs 27 to 30 start from the flow of release 1.1 (commit 9cc1ef2 builds
+the same layout: after the routed repair -31.9 ps, -0.88 ns, 125 ends,
+as in ``release_1_1.rst``). They test the router's own repair pricing and
+estimates from the extraction rules throughout. Each ran in a clone of
+its own at four or six threads, beside the constraint audit below. The
+branches that held them were local and are not kept, so each change is
+written out here.
+
+Figures are the flow's own at SS in func mode after the routed repair,
+with both corners loaded (``setup.rpt``), and a read of the same layout
+with the SS views alone, as the sign-off loads them ("one corner").
+Release 1.1 reads -22.5 ps at one corner and -34.7 ps at sign-off, so the
+sign-off has read about 12 ps below the one-corner figure. The clock
+figures come from ``make clock-report`` in each clone.
+
+The changes
+-----------
+
+============ ==================================================================
+run          change against release 1.1's flow
+============ ==================================================================
+27           repairs from placement on priced for speed: area at 20 times the
+             router's default price, ends within reach closed where the worst
+             end stays missed, and long late nets given wider wires from M4 up
+             (a hook sourced in ``flow/place.tcl``, kept in the database)
+28           run 27 with every estimate before routing taken from the
+             extraction rules (a hook after each ``setRC.tcl`` in placement,
+             stitching, the tree stage, global route and the clock report's
+             estimate)
+29           run 28 with each SRAM tap chain started at the tapped driver
+             (the change of run 24)
+30           the area price and the closing of ends within reach in the
+             routed repair alone, on release 1.1's routed layout
+============ ==================================================================
+
+The reason for run 27 was the router's own report on release 1.1's
+placement and routed repairs (RSZ-9933): with 29,000 um2 of the core
+free, it valued 1% of the period at only 1.2 to 2.6% of area and stopped.
+Cells cover about a quarter of the core, so area is cheap here. The
+bitmap read and address paths carried 120 to 210 ps of wire over 260 to
+410 um (``closure_second.rst``), which wider wires shorten. Run 28 tests
+whether the extraction rules' estimates, which met the 15 ps estimate aim
+in run 15 but lost setup, do better once the repairs close what is within
+reach instead of spending on the worst end alone.
+
+Results
+-------
+
+==================================== ========== ========== ========== ========== ==========
+figure                               release    run 27     run 28     run 29     run 30
+                                     1.1 flow
+==================================== ========== ========== ========== ========== ==========
+placement repair, WNS ps             -185.1     -138.8     -143.5     (run 28)   (1.1)
+tree stage, WNS ps (estimated)       -72.4      -87.4      -104.3     -92.3      (1.1)
+after routed repair, WNS ps          -31.9      -54.4      -32.5      -34.6      -34.7
+after routed repair, TNS ns          -0.88      -0.72      -1.33      -0.60      -0.41
+after routed repair, ends            125        32         114        57         58
+one corner, WNS ps                   -22.5      -47.7      -47.1      -51.1      -25.2
+routed register skew, SS / FF ps     56.1/35.6  92.0/62.1  89.8/54.6  57.2/42.7  (1.1)
+estimate against routed, SS / FF ps  34.0/22.8  22.0/15.5  13.8/9.0   13.9/9.0   (1.1)
+hold buffers                         27,125     29,241     24,534     23,942     27,125
+logic cells, final layout            184,042    196,154    185,643    185,257    184,237
+==================================== ========== ========== ========== ========== ==========
+
+Runs 28 and 29 meet the 15 ps estimate aim at both corners, and run 29
+also brings the skew back to release 1.1's and cuts 3,200 hold buffers
+(15,399 on scan paths, 4,349 on ports, 3,733 on other registers and 461
+on SRAM inputs). Run 27 closes the bitmap read paths: at one corner
+``u_collide.cl_dword_mask`` ends at +0.03 ps, where release 1.1 has -20.1
+ps. None of the runs is taken, because each leaves the worst setup slack
+further from closure. Run 30 halves the missing ends and the total
+slack, but its worst end is 2.7 ps worse.
+
+Why the worst slack moved
+-------------------------
+
+In every run the worst end is still a request input into
+``u_intake.head_q``. Its input budget counts from the port reference
+register's late clock, and the path is captured by the head register's
+early clock. What changed is where the tree put the head register:
+
+============ =============== =============== ========== ============
+run          reference clock head_q clock    head_q     one corner
+             (late) ps       (early) ps      early by   WNS ps
+============ =============== =============== ========== ============
+release 1.1  430.7           400.0           30.7       -22.5
+27           420.2           364.0           56.2       -47.7
+28           436.8           356.8           80.0       -47.1
+29           437.8           357.2           80.6       -51.1
+============ =============== =============== ========== ============
+
+The head register cannot simply be clocked later. In run 29 the paths
+that it launches end at -16.4 ps (bitmap 3's address) and at 0.0 ps
+(``u_intake.ready_q``, ``rl_line_n_q``), because each repair takes the
+paths on both sides down to what it can reach. The two sides together
+miss by about 67 ps in run 29 and by about 37 ps in release 1.1
+(-22.5 ps in, -14.1 ps out, at one corner). The
+tree builder's placement of the head subtree therefore decides which
+side fails, and release 1.1's tree happens to split the miss best. This
+is the register stage that ``closure_second.rst`` calls for, and no
+setting of the tree or the repair found here replaces it.
+
+The residency gate's subtree is what raises the skew in runs 27 and 28
+(routed 452.8 ps against a register mean of 395.8 ps in run 28). Its
+output drives the tap chains of the residency macros, and with the first
+tap buffer half a stretch out that wire loads the gate. Starting each
+chain at the driver (run 29) brought the subtree to 421.2 ps and the skew
+to 57.2 ps, as it did in run 24.
+
+Constraint audit
+----------------
+
+The sign-off's constraint audit (``sdc``, ``exceptions``, ``clocks``,
+``constrained``) was run again with ``--only`` on the final layout of
+9cc1ef2, started 18:07 UTC with no other run on the machine for its first
+minutes. Its timer sessions at each corner took 15 minutes, and the audit
+proper began at 18:22, one timer thread a mode at SS. Runs 27 to 30 and
+their clock reports shared the machine with it.
