@@ -1,10 +1,10 @@
 Fourth closure runs
 ===================
 
-Runs 27 to 30 start from the flow of release 1.1 (commit 9cc1ef2 builds
+Runs 27 to 31 start from the flow of release 1.1 (commit 9cc1ef2 builds
 the same layout: after the routed repair -31.9 ps, -0.88 ns, 125 ends,
-as in ``release_1_1.rst``). They test the router's own repair pricing and
-estimates from the extraction rules throughout. Each ran in a clone of
+as in ``release_1_1.rst``). They test the router's own repair pricing,
+estimates from the extraction rules throughout, and synthesis for speed. Each ran in a clone of
 its own at four or six threads, beside the constraint audit below. The
 branches that held them were local and are not kept, so each change is
 written out here.
@@ -109,6 +109,33 @@ output drives the tap chains of the residency macros, and with the first
 tap buffer half a stretch out that wire loads the gate. Starting each
 chain at the driver (run 29) brought the subtree to 421.2 ps and the skew
 to 57.2 ps, as it did in run 24.
+
+Synthesis for speed (run 31)
+----------------------------
+
+Synthesis reports on release 1.1's netlist that its estimate of the
+layout misses the clock by 19 ps (2.1%) and that more effort or a goal
+of speed may meet such a miss (``tools/log_excerpts.rst``). At high effort
+it built again, rated that build 7.1% worse and kept the one of medium
+effort, so the netlist came out identical to release 1.1's. With a goal of
+speed it kept a build for a period of its own: 128,855 cells (3,305 more),
+an estimated period of 863 ps. The layout of that netlist, on release
+1.1's flow (run 31), ended much further from closure:
+
+=================================== ============== ===============
+figure                              release 1.1    run 31
+=================================== ============== ===============
+placement repair, WNS ps            -185.1         -354.0
+tree stage, WNS ps (estimated)      -72.4          -160.8
+after the hold ECO, WNS ps          -58.3          -135.3
+after routed repair, WNS / TNS      -31.9 / -0.88  -90.7 / -26.04
+after routed repair, ends           125            947
+=================================== ============== ===============
+
+Its worst paths run from ``u_collide.held_bits`` back into ``held_bits``
+and on to ``u_linetags.set_pending_overlap``, a loop that the speed build
+laid out deeper than the balanced one. Synthesis keeps its default goal
+and effort.
 
 Constraint audit
 ----------------

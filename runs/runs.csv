@@ -71,3 +71,4 @@ setup,-54.4,-722.2,4.8,,,,"run 27: repair pricing from placement on (area price 
 setup,-32.5,-1330.2,6.1,,,,"run 28: run 27 with estimates from the extraction rules before routing; estimate within 13.8 ps, skew 89.8 ps; one corner -47.1 ps; not taken; closure_fourth.rst",125550,185643,24534,16756,291075
 setup,-34.6,-602.7,6.8,,,,"run 29: run 28 with tap chains from the tapped driver; estimate within 13.9 ps, skew 57.2 ps; one corner -51.1 ps; not taken; closure_fourth.rst",125550,185257,23942,16756,292559
 setup,-34.7,-411.8,6.9,,,,"run 30: release 1.1 with repair pricing in the routed repair alone; one corner -25.2 ps; not taken; closure_fourth.rst",125550,184237,27125,16756,288671
+setup,-90.7,-26043.5,,,,,"run 31: synthesis for speed (128,855 cells, estimate 863 ps) on release 1.1's flow; not taken; closure_fourth.rst",128855,184406,,16756,294262
