@@ -363,8 +363,10 @@ scan-shift-fails: $(FLOW_DIR)/stitch.odb
 	grep -m1 -E "scan_out\[[0-9]+\] is" $(SCAN_SHIFT_DIR)/broken.log
 
 # SIGN-OFF AND EQUIVALENCE
-early: $(FLOW_DIR)/place.odb
-	signoff run signoff/iau.toml --early $(FLOW_DIR)/place.def
+# The early run takes the stitched design, so that the scan chains' paths
+# between the clocks are judged as well.
+early: $(FLOW_DIR)/stitch.odb
+	signoff run signoff/iau.toml --early $(FLOW_DIR)/stitch.def
 
 equivalence: $(SYNTH_DIR)/iau.v
 	$(call equivalence,$(SYNTH_DIR)/equivalence,$(SYNTH_DIR),$(SYNTH_DIR)/iau.v,reference)

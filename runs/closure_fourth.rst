@@ -144,5 +144,54 @@ The sign-off's constraint audit (``sdc``, ``exceptions``, ``clocks``,
 ``constrained``) was run again with ``--only`` on the final layout of
 9cc1ef2, started 18:07 UTC with no other run on the machine for its first
 minutes. Its timer sessions at each corner took 15 minutes, and the audit
-proper began at 18:22, one timer thread a mode at SS. Runs 27 to 30 and
-their clock reports shared the machine with it.
+proper began at 18:22, one timer thread a mode at SS. Runs 27 to 31 and
+their clock reports shared the machine with it for parts of the time.
+
+========== ================ ================ ================================
+mode       first pass ends  second pass ends pace, ports a minute
+========== ================ ================ ================================
+func       19:47            21:23            about 20 with 12 layout threads
+                                             beside it, 32 to 87 otherwise
+shift      before 19:47     before 21:15     about the same
+========== ================ ================ ================================
+
+The run ended after 11,757 s with no command stalled. Its verdicts::
+
+  PASS  exceptions   3 of 3 items passed, 11753 s
+  OPEN  constrained  18 of 19 items passed, 11754 s
+          fail crossings/func: clk to ring_clk: no bound on the paths to u_ring.u_ready_sync.stage1_q$_DFF_P_/SI
+  PASS  clocks       16 of 16 items passed, 11754 s
+  PASS  sdc          21 of 21 items passed, 11757 s
+
+The audit therefore serves this design when it is given about 3.3 hours,
+and its rows are no longer ``tool:`` rows. The one failure is the
+design's own. The stitching starts chain 15 on ``scan_in[15]`` and its
+port buffer straight into the scan input of the ring clock's ready
+synchronizer, whose first stage is clocked by ``ring_clk``. The scan
+input ports are timed on ``clk``, and the functional constraints made
+them a false path, which overrides the one-period bound that
+``constraints/crossings.tcl`` puts on every path from ``clk`` to
+``ring_clk``. The mend is to give the scan inputs that bound for setup
+in the functional constraints and to cut only their hold.
+
+The early sign-off runs the same checks on a placed design in under five
+minutes. On the placed design that CI used it had passed, because the
+chains are stitched after placement. On the stitched design it shows the
+failure without the mend and passes with it:
+
+============================= ============================== ==============
+early sign-off, stitched      constrained                    sdc, exceptions
+============================= ============================== ==============
+functional constraints as is  18 of 19 (the crossing above)  pass
+with the mend                 19 of 19                       pass
+============================= ============================== ==============
+
+The constraints are read by every layout stage, and the mend moved the
+layout: the tree stage read -78.4 ps against -72.4 ps, and the detailed
+route left one violation, after which the extraction of the hold ECO
+found two nets touching and stopped (RCX-0577). The mend is therefore
+not in the flow yet, and ``iau:constrained`` stays open with it written
+in its row. CI's early run now takes the stitched design and reports the
+item as open. ``make constraint-check``, the timer's own constraint
+checks that stood in for the audit, passed the layout with the unbounded
+crossing, so it was no substitute for this rule.
