@@ -188,10 +188,13 @@ with the mend                 19 of 19                       pass
 
 The constraints are read by every layout stage, and the mend moved the
 layout: the tree stage read -78.4 ps against -72.4 ps, and the detailed
-route left one violation, after which the extraction of the hold ECO
-found two nets touching and stopped (RCX-0577). The mend is therefore
+route left one short, after which the extraction of the hold ECO
+found the two nets touching and stopped (RCX-0577). The mend is therefore
 not in the flow yet, and ``iau:constrained`` stays open with it written
-in its row. CI's early run now takes the stitched design and reports the
+in its row. Two more detailed route calls, each from the last one's
+wires, left the same short on M6 between ``_030408_`` and ``net36032``
+at (170.49, 100.61) um, so the cause lies in the placement or the global
+route of that spot and was not found in the session. CI's early run now takes the stitched design and reports the
 item as open. ``make constraint-check``, the timer's own constraint
 checks that stood in for the audit, passed the layout with the unbounded
 crossing, so it was no substitute for this rule.
