@@ -33,8 +33,12 @@ source $constraints_dir/crossings.tcl
 # SCAN PORTS
 # Scan data moves only while scan_en is high, which this mode holds low, so
 # the chain ends carry nothing that a functional path must meet. The delays
-# only mark the ports as constrained.
-set_input_delay {*}$core_outside 0 [get_ports scan_in*]
+# only mark the ports as constrained. Each scan input is timed against the
+# clock of the chain it starts, as in shift mode: chain 15 starts on the
+# ring clock's ready synchronizer, so scan_in[15] refers to ring_clk and its
+# path stays inside that clock instead of crossing from clk unbounded.
+set_input_delay {*}$core_outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$ring_outside 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$core_outside 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
