@@ -143,6 +143,87 @@ foreach chain $band_order {
   incr start $size
 }
 
+# CLOCK GATES ALONG THE CHAIN
+# A scan link between registers behind two different clock gates spans the
+# difference of their subtrees' insertion delays. In release 1.1's final
+# layout, 62% of such links had hold buffers, against 16% of links between
+# two leaf nets of one gate and 5% of links on one leaf net, and 15,346 of
+# the 27,305 links between registers changed gate. So each chain, from its
+# first core register, takes as its next register one of the next
+# $gate_lookahead registers of the serpentine not yet taken, the nearest by
+# distance plus $gate_change_cost um if it sits behind another gate. On
+# release 1.1's placement this took the gate changes from 15,329 to 7,735
+# and the link length from 56.7 to 63.0 mm, and over three placements the
+# final layouts had 7,100 to 7,800 fewer hold buffers with no difference in
+# setup that the draws could resolve (runs/closure_fifth.rst).
+set gate_lookahead 64
+set gate_change_cost 6 ;# um
+
+proc clock_gate_net {inst} {
+  global gate_net_of
+  set net [[$inst findITerm CLK] getNet]
+  set start [$net getName]
+  if {[info exists gate_net_of($start)]} {
+    return $gate_net_of($start)
+  }
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} break
+    set net [[$source findITerm A] getNet]
+  }
+  set gate_net_of($start) [$net getName]
+}
+
+proc order_by_gate {order lookahead change_cost} {
+  set left [lrange $order 1 end]
+  set result [lrange $order 0 0]
+  while {[llength $left]} {
+    set current [lindex $result end]
+    set current_gate [clock_gate_net [lindex $current 0]]
+    lassign [lrange $current 1 2] x y
+    set best 0
+    set best_cost inf
+    set limit [expr {min($lookahead, [llength $left])}]
+    for {set index 0} {$index < $limit} {incr index} {
+      set entry [lindex $left $index]
+      set cost [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {[clock_gate_net [lindex $entry 0]] ne $current_gate} {
+        set cost [expr {$cost + $change_cost}]
+      }
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+    }
+    lappend result [lindex $left $best]
+    set left [lreplace $left $best $best]
+  }
+  return $result
+}
+
+set units [$block getDbUnitsPerMicron]
+set gate_changes 0
+set link_length 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set head [expr {$chain == $ring_chain ? [llength $ring_order] : 0}]
+  set core_order [order_by_gate [lrange $members($chain) $head end] $gate_lookahead \
+    [expr {$gate_change_cost * $units}]]
+  set members($chain) [concat [lrange $members($chain) 0 [expr {$head - 1}]] $core_order]
+  set previous {}
+  foreach entry $members($chain) {
+    if {[llength $previous]} {
+      if {[clock_gate_net [lindex $entry 0]] ne [clock_gate_net [lindex $previous 0]]} {
+        incr gate_changes
+      }
+      incr link_length [expr {abs([lindex $entry 1] - [lindex $previous 1]) + abs([lindex $entry 2] - [lindex $previous 2])}]
+    }
+    set previous $entry
+  }
+}
+
 # SYNCHRONIZER TAILS
 # A chain never ends on a synchronizer's first stage: the last flop that is
 # not one moves to the end.
@@ -358,6 +439,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts $report "lockup latch $lockup_name ($lockup_master) after $lockup_after on [[[$lockup findITerm CLK] getNet] getName]"
 puts $report "scan_en buffers $buffers, sinks [llength $pins], tie cells removed $ties_removed"
+puts $report "links between registers behind different clock gates $gate_changes (next of $gate_lookahead, $gate_change_cost um a change)"
+puts $report [format "link length between register centers %.1f mm" [expr {$link_length / double($units) / 1000.0}]]
 puts $report "slew, capacitance and fanout violations $violations"
 close $report
 if {$violations} {

@@ -198,3 +198,14 @@ route of that spot and was not found in the session. CI's early run now takes th
 item as open. ``make constraint-check``, the timer's own constraint
 checks that stood in for the audit, passed the layout with the unbounded
 crossing, so it was no substitute for this rule.
+
+A second mend keeps the layout. Chain 15 starts on a ``ring_clk``
+register, so in commit 006a6fa the functional constraints time
+``scan_in[15]`` against ``ring_clk``, as the shift constraints already
+did, and keep the false path on all scan inputs. The path from
+``scan_in[15]`` then stays inside ``ring_clk`` and crosses no clock, and
+no timed path changes for the layout stages: the synthesized netlist, the
+placement and the stitched design came out byte for byte as before (same
+checksums). The early sign-off on the stitched design passed 20 of 20
+constrained items (5 min 22 s), and the two constrained rows left
+``signoff/pending``.
