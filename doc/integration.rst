@@ -347,11 +347,11 @@ Scan
 The block has 16 scan chains from ``scan_in[k]`` to ``scan_out[k]``. The
 flops are swapped for scan flops after the floorplan and stitched by
 location after placement, so the order of the flops changes with each
-layout. Each chain takes the flops of one band of the core. Up to release
-1.2 the chains walk their bands in a serpentine; since then each chain
-takes as its next flop a near one, preferring flops behind the same clock
-gate, so that fewer links cross from one gate's subtree to another's and
-fewer need shift-mode hold buffers (``runs/closure_fifth.rst``).
+layout. Each chain takes the flops of one band of the core and walks it
+in a serpentine. The stitching can instead prefer, among near flops, one
+behind the same clock gate, which cut the shift-mode hold buffers by half
+in trial layouts; the flow leaves that off while it cannot keep the clock
+trunk off the lower layers in such layouts (``runs/closure_fifth.rst``).
 ``build/flow/stitch.rpt`` lists the first and last flop of every chain, and
 how many links change clock gate. Both clocks shift together at 200 MHz. Chain 15 starts with the 86
 ring flops on ``ring_clk`` and passes the lockup latch ``scan_lockup_latch``,

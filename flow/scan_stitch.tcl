@@ -151,12 +151,17 @@ foreach chain $band_order {
 # the 27,305 links between registers changed gate. So each chain, from its
 # first core register, takes as its next register one of the next
 # $gate_lookahead registers of the serpentine not yet taken, the nearest by
-# distance plus $gate_change_cost um if it sits behind another gate. On
-# release 1.1's placement this took the gate changes from 15,329 to 7,735
-# and the link length from 56.7 to 63.0 mm, and over three placements the
-# final layouts had 7,100 to 7,800 fewer hold buffers with no difference in
-# setup that the draws could resolve (runs/closure_fifth.rst).
-set gate_lookahead 64
+# distance plus $gate_change_cost um if it sits behind another gate. With a
+# lookahead of 64 on release 1.1's placement this took the gate changes from
+# 15,329 to 7,735 and the link length from 56.7 to 63.0 mm, and over three
+# placements the final layouts had 7,100 to 7,800 fewer hold buffers with no
+# difference in setup that the draws could resolve. But four of the seven
+# routed layouts with a gate order had 0.3 to 0.4 um of clock trunk wire
+# below M6, against none of three without, and the router has nothing yet
+# that keeps the trunk off those layers (runs/closure_fifth.rst). A
+# lookahead of 1 keeps the serpentine, and the flow keeps it until the
+# trunk is held on its layers.
+set gate_lookahead 1
 set gate_change_cost 6 ;# um
 
 proc clock_gate_net {inst} {

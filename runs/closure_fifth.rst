@@ -1,7 +1,7 @@
 Fifth closure runs
 ==================
 
-Runs 32 to 38 start from release 1.2 (commit 006a6fa,
+Runs 32 to 40 start from release 1.2 (commit 006a6fa,
 ``release_1_2.rst``), whose layout is release 1.1's: the functional
 constraints' change for ``scan_in[15]`` left every layout stage's result
 byte for byte as it was (``closure_fourth.rst``). They take up the hold
@@ -157,11 +157,61 @@ records) is judged mostly on the draw.
 Second, the order of run 33 makes no difference in setup that three draws
 resolve (-59.1, -147.2 and -148.9 ps against -31.9, -152.7 and -161.0
 ps: a mean of -118.4 against -115.2 ps), and in every draw it removes
-7,100 to 7,800 hold buffers, 9,000 to 10,400 of them on scan paths, and
-7,400 to 8,400 cells from the final layout. The flow therefore takes it
-(``flow/scan_stitch.tcl``). The released layout stays release 1.2's,
-which the flow with this order no longer builds: with the flow's own
-placement it gives run 33's layout.
+7,100 to 7,800 hold buffers (8,000 to 10,400 fewer on scan paths, with
+more on other registers and ports), and
+7,400 to 8,400 cells from the final layout.
+
+Tap chains from the driver, over three draws (runs 34, 39 and 40)
+------------------------------------------------------------------
+
+Run 34's tap chains, started at the tapped driver, were placed again with
+seeds 2 and 3 on the order of run 33:
+
+===================================== ============ ============ ============
+figure                                flow's own   seed 2 (39)  seed 3 (40)
+                                      (34)
+===================================== ============ ============ ============
+after routed repair, WNS ps           -34.4        -134.1       -149.0
+routed register skew, SS / FF ps      69.6/39.3    66.7/45.4    51.2/41.4
+residency gate subtree, routed mean   451.4        434.9        436.2
+hold buffers                          18,668       19,177       20,243
+logic cells, final layout             175,266      174,037      172,457
+===================================== ============ ============ ============
+
+Against the same order with the tap chains as they are (runs 33, 36, 38),
+the skew at SS came down in every draw (69.6, 66.7 and 51.2 ps against
+112.8, 99.9 and 85.2 ps; release flow 56.1, 88.6 and 75.1 ps), and setup
+was 24.7, 13.1 and -0.1 ps better, which the draws do not resolve.
+
+Trunk wire below M6
+-------------------
+
+CI took the order of run 33 through detailed routing, and the project's
+rule report on the routed layout found 0.4 um of clock trunk wire below
+M6: net ``clknet_3_0__f_clk`` drops to M4 for 0.34 um at (110.75, 341.34)
+um, 5 um from its driver, between two M5 stubs. The same report on the
+other routed layouts of this record:
+
+============================== ============ ======================
+layout                         trunk nets   trunk wire below M6
+============================== ============ ======================
+release 1.2, seeds 2 and 3     56, 59, 62   0.0, 0.0, 0.0 um
+gate order (32, 33, 36, 38)    66, 68, 54,  0.4, 0.4, 0.3, 0.0 um
+                               52
+gate order and taps (34, 39,   68, 54, 52   0.3, 0.0, 0.0 um
+40)
+============================== ============ ======================
+
+Each is a single step of a trunk net through M4 or M5 away from its
+cells' pins, on a different net each time. Four of the seven layouts with
+a gate order have one and none of the three without, and the router has
+nothing yet that holds the trunk on M6 and M7 between its pins. The flow
+therefore keeps the serpentine (``flow/scan_stitch.tcl`` carries the gate
+order with a lookahead of 1, which gives the serpentine's stitched design
+byte for byte), and the tap chains as in release 1.1. Both wait for a way
+to keep the trunk on its layers, after which the gate order, with the
+taps from the driver, removes about 7,000 hold buffers and brings the
+skew closer to the 45 ps aim.
 
 What the draws call for is margin on the two groups, so that no draw
 decides closure: a register stage on the bitmap read path or on the

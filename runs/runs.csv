@@ -73,9 +73,11 @@ setup,-34.6,-602.7,6.8,,,,"run 29: run 28 with tap chains from the tapped driver
 setup,-34.7,-411.8,6.9,,,,"run 30: release 1.1 with repair pricing in the routed repair alone; one corner -25.2 ps; not taken; closure_fourth.rst",125550,184237,27125,16756,288671
 setup,-90.7,-26043.5,,,,,"run 31: synthesis for speed (128,855 cells, estimate 863 ps) on release 1.1's flow; not taken; closure_fourth.rst",128855,184406,,16756,294262
 setup,-59.2,-20437.5,7.5,,0,,"run 32: scan links by clock gate in windows of 96 flops; skew 72.4 ps; scan hold buffers 4,628; one corner -66.7 ps; not taken; closure_fifth.rst",125550,173656,18205,16756,290783
-setup,-59.1,-23674.8,7.3,,0,,"run 33: next scan register of the 64 following by distance + 6 um a gate change; skew 112.8 ps; scan hold buffers 7,493; one corner -59.1 ps; the flow's order from this run on; closure_fifth.rst",125550,175673,20036,16756,288222
+setup,-59.1,-23674.8,7.3,,0,,"run 33: next scan register of the 64 following by distance + 6 um a gate change; skew 112.8 ps; scan hold buffers 7,493; one corner -59.1 ps; 0.4 um of trunk wire below M6; not taken; closure_fifth.rst",125550,175673,20036,16756,288222
 setup,-34.4,-3423.8,7.3,,0,,"run 34: run 33 with tap chains from the tapped driver; skew 69.6 ps; one corner -35.5 ps; not taken; closure_fifth.rst",125550,175266,18668,16756,287679
 setup,-152.7,-168921.5,7.1,,0,,"run 35: release flow, placement seed 2; skew 88.6 ps; bitmap reads worst; closure_fifth.rst",125550,183835,28236,16756,294163
 setup,-147.2,-152686.3,7.4,,0,,"run 36: order of run 33, placement seed 2; skew 99.9 ps; closure_fifth.rst",125550,176429,20788,16756,289679
 setup,-161.0,-87195.7,7.2,,0,,"run 37: release flow, placement seed 3; skew 75.1 ps; request inputs into head_q worst; closure_fifth.rst",125550,180014,27987,16756,291526
 setup,-148.9,-73839.6,7.7,,0,,"run 38: order of run 33, placement seed 3; skew 85.2 ps; closure_fifth.rst",125550,172509,20211,16756,287821
+setup,-134.1,-126371.6,7.5,,0,,"run 39: order of run 33 with tap chains from the tapped driver, placement seed 2; skew 66.7 ps; closure_fifth.rst",125550,174037,19177,16756,289783
+setup,-149.0,-74412.4,6.9,,0,,"run 40: order of run 33 with tap chains from the tapped driver, placement seed 3; skew 51.2 ps; closure_fifth.rst",125550,172457,20243,16756,288109
