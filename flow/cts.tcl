@@ -15,8 +15,10 @@ set block [ord::get_db_block]
 set report [open $build_dir/cts.rpt w]
 
 # ROOT-LEVEL GATES
-# Each gate moves to the centroid of what it clocks, so that its subtree is
-# shallow and the trunk carries the distance.
+# Each gate moves to the centroid of what it clocks. The tree builder then
+# places the gates of the tree itself (the residency gate ended at the same
+# place from two starting points, runs/closure_sixth.rst), so the move sets
+# its starting point and not the gates' final places.
 set gates [root_gates $block [trunk_nets $block clk]]
 foreach gate $gates {
   set sum_x 0

@@ -81,3 +81,12 @@ setup,-161.0,-87195.7,7.2,,0,,"run 37: release flow, placement seed 3; skew 75.1
 setup,-148.9,-73839.6,7.7,,0,,"run 38: order of run 33, placement seed 3; skew 85.2 ps; closure_fifth.rst",125550,172509,20211,16756,287821
 setup,-134.1,-126371.6,7.5,,0,,"run 39: order of run 33 with tap chains from the tapped driver, placement seed 2; skew 66.7 ps; closure_fifth.rst",125550,174037,19177,16756,289783
 setup,-149.0,-74412.4,6.9,,0,,"run 40: order of run 33 with tap chains from the tapped driver, placement seed 3; skew 51.2 ps; closure_fifth.rst",125550,172457,20243,16756,288109
+setup,-75.5,-47295.8,7.6,,0,,"run 41: bitmaps in the middle rows of the residency columns, flow's own draw; skew 58.6 ps; closure_sixth.rst",125550,187330,,16756,291813
+setup,-118.7,-102725.3,7.3,,0,,"run 42: as 41, placement seed 2; skew 63.2 ps; closure_sixth.rst",125550,182371,,16756,291532
+setup,-87.4,-45587.8,6.7,,0,,"run 43: as 41, placement seed 3; skew 58.0 ps; closure_sixth.rst",125550,188202,,16756,291708
+setup,-27.8,-3723.9,7.6,,0,,"run 44: residency gate started at its macros' centre, flow's own draw; skew 54.0 ps; closure_sixth.rst",125550,181830,25023,16756,289180
+setup,-126.6,-122802.8,7.5,,0,,"run 45: as 44, placement seed 2; skew 92.0 ps; closure_sixth.rst",125550,183920,29312,16756,291915
+setup,-141.6,-77626.1,7.4,,0,,"run 46: as 44, placement seed 3; skew 74.5 ps; closure_sixth.rst",125550,181909,29574,16756,291714
+setup,-66.9,-31918.0,6.9,,0,,"run 47: residency gate held at its macros' centre through the tree, flow's own draw; skew 122.7 ps; closure_sixth.rst",125550,182255,26896,16756,289745
+setup,-61.9,-22508.0,2.6,,0,,"run 48: as 47, placement seed 2; skew 67.8 ps; closure_sixth.rst",125550,182801,27216,16756,291494
+setup,-154.0,-94874.3,6.8,,0,,"run 49: as 47, placement seed 3; skew 142.1 ps; closure_sixth.rst",125550,183371,29976,16756,292294

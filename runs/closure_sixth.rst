@@ -1,0 +1,145 @@
+Sixth closure runs
+==================
+
+Runs 41 to 49 start from release 1.2 (commit 006a6fa, ``release_1_2.rst``),
+whose sign-off misses setup at SS by 34.7 ps on 106 ends, in two groups:
+the request inputs into ``u_intake.head_q`` and the residency bitmap reads
+into ``u_collide.cl_dword_mask``. ``closure_fifth.rst`` showed that two
+more placement draws of the same flow end 121 and 129 ps further from
+closure on the same groups, so each change here was taken to GDS on three
+draws: the flow's own and ``global_placement -random_seed`` 2 and 3, with
+the stages before it copied from the release and from runs 35 and 37.
+
+Figures are the flow's own: ``setup.rpt`` after the routed repair (both
+corners loaded), ``flow/clock_report.tcl`` on the final layout, and the
+counts of ``final.rpt`` and of the final DEF. Each run had a folder of its
+own at four threads, three at a time.
+
+Both cycles through a bitmap macro
+----------------------------------
+
+A bitmap macro takes its row address from the TM logic behind
+``u_intake.head_q`` in one cycle and gives its word to the collision unit's
+registers in the next. Moving the macro's clock moves time from one cycle
+to the other, so the sum of the worst setup slack at its inputs and at its
+outputs is what its clock cannot change. On release 1.2's final layout at
+SS (``get_property slack_max`` on each macro pin, with the nominal
+extraction):
+
+========== ========== =========== ========== ================== ==========
+macro      rows (um)  inputs ps   outputs ps sum ps             clock ps
+========== ========== =========== ========== ================== ==========
+bitmap 0   10.8-94.8  -5.0        -17.4      -22.4              -22.4
+bitmap 1   112-196    -2.0        +52.9      +50.9              -38.2
+bitmap 2   212-296    -1.8        +5.7       +3.9               -1.7
+bitmap 3   313-397    -0.2        -20.4      -20.6              +52.8
+========== ========== =========== ========== ================== ==========
+
+(clock: the macro's clock against the register mean, routed). The counter
+macros' sums are +343 to +436 ps. The repair has balanced each bitmap's two
+cycles to within a few ps of zero, so the bitmaps at the ends of the column
+(0 and 3) miss by about 21 ps whatever their clock, while bitmap 1, nearest
+both the head register (y 100 to 120 um) and the collision registers
+(y 200 to 260 um, x 163 to 208 um), has 51 ps to spare. Bitmap 3's clock
+came 52.8 ps late because the residency gate's tap chain to the far end of
+the column has four buffers (``doc/integration.rst``), but its late clock
+only moves its miss from the read to the address.
+
+The request path shows the same shape. ``req_rid`` enters at y 205 um,
+the resource table is read beside it (y 172 to 255 um), and the wire then
+runs 90 to 200 um south to the head register's failing bits (y 11 to 118
+um), which the bitmaps' address paths pull towards the south macros; the
+head register's own paths out miss by 6 to 14 ps in the flow, so its
+input and output paths together miss as well.
+
+Bitmaps in the middle rows (runs 41 to 43)
+------------------------------------------
+
+The four bitmap macros took the two middle rows of both residency columns
+(west column counter 0, bitmap 0, bitmap 1, counter 1 from the south; east
+column counter 2, bitmap 2, bitmap 3, counter 3), so that every bitmap lies
+within 100 um of the middle of the block's height, and the counters, whose
+sums have 340 ps or more, took the ends. The macro geometry, the grid and
+the pins are unchanged.
+
+Residency gate at its macros' centre (runs 44 to 49)
+----------------------------------------------------
+
+The residency gate sits at (70.7, 124.5) um after the tree in release
+1.2, with macros up to 290 um away, and ``flow/cts.tcl`` moves each root
+gate to the centroid of its loads before the tree is built. A probe of the
+tree stage on release 1.2's stitched design showed that the move does not
+last: the gate went from (69.2, 176.9) um after stitching to the centroid,
+and from (39.7, 245.7) um in this change, to (70.74, 124.47) um as
+``ICGx8DC`` in both, at the clock tree command. The tree builder places
+the gates of the tree itself, and the flow's move only gives it its
+starting point.
+
+- 44 to 46: the gate that clocks SRAMs was moved to the centre of its
+  macros' clock pins (39.7, 245.6 um) instead of the centroid. The tree
+  builder put it back at (70.74, 124.47) um; the runs differ from the
+  release only by the tree builder's answer to another starting point.
+- 47 to 49: as 44, with the gate held (``FIRM``) while the tree is built.
+  It stayed at (39.69, 245.70) um.
+
+Results
+-------
+
+============================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
+figure                         release flow                           bitmaps in the middle (41-43)          gate at macros' centre (44-46)         gate held there (47-49)
+------------------------------ -------------------------------------- -------------------------------------- -------------------------------------- --------------------------------------
+placement draw                 own          seed 2       seed 3       own          seed 2       seed 3       own          seed 2       seed 3       own          seed 2       seed 3
+============================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
+after routed repair, WNS ps    -31.9        -152.7       -161.0       -75.5        -118.7       -87.4        -27.8        -126.6       -141.6       -66.9        -61.9        -154.0
+after routed repair, TNS ns    -0.88        -168.9       -87.2        -47.3        -102.7       -45.6        -3.72        -122.8       -77.6        -31.9        -22.5        -94.9
+after routed repair, ends      125          2,482        1,476        1,922        2,084        1,434        486          2,373        1,419        1,381        1,100        1,656
+hold after repair, FF ps       +5.8         +7.1         +7.2         +7.6         +7.3         +6.7         +7.6         +7.5         +7.4         +6.9         +2.6         +6.8
+routed register skew, SS ps    56.1         88.6         75.1         58.6         63.2         58.0         54.0         92.0         74.5         122.7        67.8         142.1
+residency subtree mean, SS ps  422.0        472.3        407.7        419.3        408.1        414.1        426.6        476.1        404.6        482.4        434.8        509.1
+hold buffers                   27,125       28,236       27,987       not counted  not counted  not counted  25,023       29,312       29,574       26,896       27,216       29,976
+logic cells, final layout      184,042      183,835      180,014      187,330      182,371      188,202      181,830      183,920      181,909      182,255      182,801      183,371
+============================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
+
+(The final DEFs of runs 41 to 43 were removed for disk space before their
+hold buffers were counted.) Every run met hold at both corners after the
+routed repair; run 49 also missed setup at FF, by 5.8 ps.
+
+None is taken:
+
+- Bitmaps in the middle made every draw's failing set far larger (TNS
+  -45.6 to -102.7 ns). On the flow's own draw the sums of the two cycles
+  came out at -73.5, -138.1, -73.5 and -127.9 ps for bitmaps 0 to 3, worse
+  than at the column's ends: the residency gate then reached its macros
+  late (bitmaps +20 to +110 ps after the register mean, routed at SS, the
+  north counters +137 to +177 ps), and the counters at the north ends missed on their
+  reads into the counter engine (-62 to -66 ps; -115.6 ps on
+  ``u_residency.wdata_n_q`` with seed 2).
+- The gate's starting point (44 to 46) changed the result in each draw
+  (+4.1, +26.1 and +19.4 ps against the release flow) with the gate in
+  the same place, which is the tree builder's answer to another start and
+  not a cause that the flow controls. The sums of the two cycles on the
+  flow's own draw were -29.7, +23.7, -10.2 and -34.5 ps, as in release 1.2
+  within 14 ps.
+- Held at the macros' centre (47 to 49), the gate reached its south
+  macros late instead of its north ones (bitmaps 0 and 1 at +49.5 to
+  +102.0 ps in two draws) and its own subtree 70 to 100 ps after the
+  register mean, which took the skew to 122.7 and 142.1 ps; on the flow's
+  own draw every bitmap's sum fell (-107.1, -82.3, -31.6, -82.1 ps).
+
+Where this leaves the two groups
+--------------------------------
+
+Over fifteen layouts of this RTL (``closure_fifth.rst`` and this record)
+the flow's figure after the routed repair spreads from -27.8 to -161.0 ps
+on the same two groups of ends, and no floorplan or clock change tried
+moved every draw the same way. The sums above show why: the bitmap
+macros at the ends of the residency column and the head register each
+miss over their two cycles together, by 20 to 35 ps on the best draw, so
+no clock arrival, at the macro or at the register, closes them. What
+closes them is time in the cycles themselves: a register stage on the
+bitmap read or on the request path (``closure_third.rst`` tried the
+latter on one draw), which the RTL freeze holds back.
+
+The comment in ``flow/cts.tcl`` now says that the tree builder places the
+root gates itself; the move stays, since it sets the builder's start and
+with it the release layout.
