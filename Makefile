@@ -65,13 +65,13 @@ endef
 $(eval $(call layout_rule,floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/iau.v $(FLOW_DIR)/rules/padding.tcl,flow/macros.tcl flow/pins.tcl flow/reserve_tracks.tcl flow/tracks.tcl))
 $(eval $(call layout_rule,grid,flow/grid.tcl,$(FLOW_DIR)/floorplan.odb,flow/tracks.tcl))
 $(eval $(call layout_rule,scan,flow/scan_swap.tcl,$(FLOW_DIR)/grid.odb,))
-$(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl))
+$(eval $(call layout_rule,place,flow/place.tcl,$(FLOW_DIR)/scan.odb,$(FLOW_DIR)/rules/padding.tcl tools/hooks/effort.tcl))
 $(eval $(call layout_rule,stitch,flow/scan_stitch.tcl,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/rules/padding.tcl))
-$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl flow/interfaces.tcl))
-$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl))
-$(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl))
-$(eval $(call layout_rule,eco,flow/eco_hold.tcl,$(FLOW_DIR)/route.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl tools/hooks/trunk_layers.tcl))
-$(eval $(call layout_rule,setup,flow/eco_setup.tcl,$(FLOW_DIR)/eco.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl tools/hooks/routed_repair.tcl))
+$(eval $(call layout_rule,cts,flow/cts.tcl,$(FLOW_DIR)/stitch.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl flow/interfaces.tcl tools/hooks/effort.tcl))
+$(eval $(call layout_rule,groute,flow/groute.tcl,$(FLOW_DIR)/cts.odb,flow/clock_nets.tcl flow/corners.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl tools/hooks/effort.tcl))
+$(eval $(call layout_rule,route,flow/route.tcl,$(FLOW_DIR)/groute.odb,flow/clock_nets.tcl tools/hooks/trunk_layers.tcl tools/hooks/effort.tcl))
+$(eval $(call layout_rule,eco,flow/eco_hold.tcl,$(FLOW_DIR)/route.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl tools/hooks/trunk_layers.tcl tools/hooks/effort.tcl))
+$(eval $(call layout_rule,setup,flow/eco_setup.tcl,$(FLOW_DIR)/eco.odb,flow/clock_nets.tcl flow/corners.tcl flow/eco_report.tcl flow/thresholds.tcl tools/hooks/trunk_layers.tcl tools/hooks/routed_repair.tcl tools/hooks/effort.tcl))
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 grid: $(FLOW_DIR)/grid.odb

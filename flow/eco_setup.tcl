@@ -3,6 +3,8 @@ source [file dirname [info script]]/clock_nets.tcl
 source [file dirname [info script]]/eco_report.tcl
 source [file dirname [info script]]/thresholds.tcl
 set_thread_count $threads
+# The router works at high effort in this session (tools/README.rst).
+source $::env(FLOW_HOOKS)/effort.tcl
 
 # TECHNOLOGY AND CELLS
 read_lef $tech_lef

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 set both_corners 1
 source [file dirname [info script]]/read.tcl
+# The router works at high effort in this session (tools/README.rst).
+source $::env(FLOW_HOOKS)/effort.tcl
 source [file dirname [info script]]/clock_nets.tcl
 source [file dirname [info script]]/thresholds.tcl
 read_db $build_dir/cts.odb

@@ -1,5 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/read.tcl
+# The router works at high effort in this session (tools/README.rst).
+source $::env(FLOW_HOOKS)/effort.tcl
 read_db $build_dir/scan.odb
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
