@@ -1,7 +1,7 @@
 Sixth closure runs
 ==================
 
-Runs 41 to 49 start from release 1.2 (commit 006a6fa, ``release_1_2.rst``),
+Runs 41 to 55 start from release 1.2 (commit 006a6fa, ``release_1_2.rst``),
 whose sign-off misses setup at SS by 34.7 ps on 106 ends, in two groups:
 the request inputs into ``u_intake.head_q`` and the residency bitmap reads
 into ``u_collide.cl_dword_mask``. ``closure_fifth.rst`` showed that two
@@ -138,8 +138,73 @@ miss over their two cycles together, by 20 to 35 ps on the best draw, so
 no clock arrival, at the macro or at the register, closes them. What
 closes them is time in the cycles themselves: a register stage on the
 bitmap read or on the request path (``closure_third.rst`` tried the
-latter on one draw), which the RTL freeze holds back.
+latter on one draw), which the RTL freeze holds back, or logic and wires
+that the repairs make faster, which the router's high effort did in every
+draw (runs 50 to 52, below).
 
 The comment in ``flow/cts.tcl`` now says that the tree builder places the
 root gates itself; the move stays, since it sets the builder's start and
 with it the release layout.
+
+Router effort (runs 50 to 52, taken)
+------------------------------------
+
+The router offers an effort setting for a session, which its guide says
+is better on average at 2 to 6 times the time (``tools/README.rst``). The
+release flow with every stage from placement to the routed repair at high
+effort, on the same three draws:
+
+============================== ============ ============ ============
+figure                         own (50)     seed 2 (51)  seed 3 (52)
+============================== ============ ============ ============
+after routed repair, WNS ps    -1.9         -88.9        -108.0
+  release flow, same draw      -31.9        -152.7       -161.0
+after routed repair, TNS ns    -0.0083      -51.7        -39.8
+after routed repair, ends      9            1,536        1,108
+hold after repair, FF ps       +4.4         +8.2         +8.3
+routed register skew, SS ps    68.7         55.2         53.3
+residency subtree mean, SS ps  419.4        460.4        429.3
+hold buffers                   27,802       27,982       26,934
+logic cells, final layout      180,566      180,069      176,373
+stages to GDS, four threads    2,196 s      1,410 s      1,219 s
+============================== ============ ============ ============
+
+Every draw gained, by 30.0, 63.8 and 53.0 ps, and the flow's own draw
+ended 1.9 ps short on 9 ends (``u_intake.rl_line_n_q`` from the head
+register and one bitmap address pin), where the release flow left 125.
+The skew on the flow's own draw rose from 56.1 to 68.7 ps. The flow takes
+the setting (``tools/hooks/effort.tcl``, sourced by each layout stage).
+
+Residency bit last (runs 53 to 55, not kept)
+--------------------------------------------
+
+The read path from bitmap 3's ``rd_out`` to
+``u_core.u_collide.cl_dword_mask`` (-26.1 ps at SS in release 1.2's
+sign-off, 128 ends) passes the bitmap bit through the lane status encode
+and then through each lane's line and dword select. Since every lane that
+a line's dword mask and need count lies on that line, the mask can be
+formed from registers and the line's residency bit applied last, with the
+same value in every cycle. On a trial branch the intake passed the four
+lines' residency bits and the candidate lanes to the collision unit, which
+formed ``rl_dword_mask`` and ``rl_needed`` so. The bench (16 of 16), the
+mutants (2 of 2 items) and coverage passed in the sign-off command, and
+the synthesized netlist was proved equal to the reference of release 1.2's
+RTL (the equivalence checker's verdict EQUIVALENT), with 126,430 cells
+against 125,550.
+
+========================== ============ ============ ============
+figure                     own (53)     seed 2 (54)  seed 3 (55)
+========================== ============ ============ ============
+after routed repair, WNS   -117.2       -117.5       -94.8
+after routed repair, TNS   -115.4 ns    -109.0 ns    -86.5 ns
+ends                       2,500        1,970        2,151
+logic cells, final layout  185,775      194,161      188,463
+========================== ============ ============ ============
+
+The logic after the macro came to 11 cells besides repeaters against 14, but on the flow's
+own draw bitmap 3 was clocked at 617.4 ps against a capture at 382.3 ps
+(235 ps late, through the residency gate's tap chain), and the read path
+missed by -116.5 ps with nine repeaters on its wire. Against the release
+flow's draws (-31.9, -152.7, -161.0 ps) the mean moved from -115.2 to
+-109.8 ps, which the draws do not resolve, and the failing set grew in
+each; the branch is not merged, and main keeps the RTL of 70ef900.

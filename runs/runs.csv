@@ -90,3 +90,9 @@ setup,-141.6,-77626.1,7.4,,0,,"run 46: as 44, placement seed 3; skew 74.5 ps; cl
 setup,-66.9,-31918.0,6.9,,0,,"run 47: residency gate held at its macros' centre through the tree, flow's own draw; skew 122.7 ps; closure_sixth.rst",125550,182255,26896,16756,289745
 setup,-61.9,-22508.0,2.6,,0,,"run 48: as 47, placement seed 2; skew 67.8 ps; closure_sixth.rst",125550,182801,27216,16756,291494
 setup,-154.0,-94874.3,6.8,,0,,"run 49: as 47, placement seed 3; skew 142.1 ps; closure_sixth.rst",125550,183371,29976,16756,292294
+setup,-1.9,-8.3,4.4,,0,,"run 50: router at high effort in every layout stage, flow's own draw; skew 68.7 ps; closure_sixth.rst",125550,180566,27802,16756,285057
+setup,-88.9,-51731.8,8.2,,0,,"run 51: as 50, placement seed 2; skew 55.2 ps; closure_sixth.rst",125550,180069,27982,16756,288217
+setup,-108.0,-39751.6,8.3,,0,,"run 52: as 50, placement seed 3; skew 53.3 ps; closure_sixth.rst",125550,176373,26934,16756,288232
+setup,-117.2,-115438.8,7.0,,0,,"run 53: residency bit applied last in the collision unit (trial branch), flow's own draw; skew 59.3 ps; closure_sixth.rst",126430,185775,,16756,295205
+setup,-117.5,-109029.2,7.3,,0,,"run 54: as 53, placement seed 2; skew 115.5 ps; closure_sixth.rst",126430,194161,,16756,295692
+setup,-94.8,-86506.1,7.6,,0,,"run 55: as 53, placement seed 3; closure_sixth.rst",126430,188463,,16756,292861
