@@ -174,6 +174,14 @@ ended 1.9 ps short on 9 ends (``u_intake.rl_line_n_q`` from the head
 register and one bitmap address pin), where the release flow left 125.
 The skew on the flow's own draw rose from 56.1 to 68.7 ps. The flow takes
 the setting (``tools/hooks/effort.tcl``, sourced by each layout stage).
+A clean clone of commit db7eab0, which carries it, built the same final
+DEF byte for byte at eight threads (1,526 s from an empty build folder to
+the GDS, whose content differs from run 50's only in its time stamps).
+``run_50.png`` is that layout after the routed repair (``make
+picture-setup``).
+
+.. image:: run_50.png
+   :width: 260
 
 Residency bit last (runs 53 to 55, not kept)
 --------------------------------------------
