@@ -48,7 +48,11 @@ puts $report "[slvt_share $block] before"
 # took the setup it had won back to -59.4 ps. SLVT and the delay cells are
 # offered as in the repairs before routing. The clock tree keeps its cells,
 # which are dont_touch from the tree stage on.
-set routed_setup_margin 0
+# The sign-off read the worst setup end 2.8 ps (release 1.2) and 4.8 ps
+# (run 50) worse than this stage's own timing, so the repair aims at a
+# margin beyond that.
+set routed_setup_margin 8
+set routed_slvt_margins {60 40 25 15}
 set routed_hold_margin 2
 set routed_rounds 6
 unset_dont_use $slvt_cells
@@ -65,7 +69,10 @@ write_spef $build_dir/setup_after.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/setup_after.spef
 }
-recover_slvt $block $slvt_margins
+# Cells go back to LVT only where the margin stays: in run 50 the passes at
+# 10 and 6 ps took the worst end from +0.2 to -1.9 ps, with the SLVT share
+# at 8.3% against a cap of 20%.
+recover_slvt $block $routed_slvt_margins $routed_setup_margin
 puts $report "[slvt_share $block] after the slack was given back"
 report_corners after $report
 

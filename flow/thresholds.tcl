@@ -1,10 +1,10 @@
 # Gives cells on SLVT back to LVT where their slack allows it. Each margin in
 # turn sets the setup slack that a cell and the drivers of its inputs must
 # have to go back, since the LVT twin's input pins load those drivers a
-# little differently. Cells that went back and now sit on a path that
-# misses, or misses by more than it did, return to SLVT. Returns the count
-# of cells given back.
-proc recover_slvt {block margins} {
+# little differently. Cells that went back and now sit on a path with less
+# slack than guard (0 unless given), and less than it had, return to SLVT.
+# Returns the count of cells given back.
+proc recover_slvt {block margins {guard 0}} {
   set given_back 0
   foreach margin $margins {
     set before [dict create]
@@ -24,7 +24,7 @@ proc recover_slvt {block margins} {
       lassign $entry master slack
       set output [output_pin [$block findInst $name]]
       set now [get_property $output slack_max]
-      if {$now < 0 && $now < $slack} {
+      if {$now < $guard && $now < $slack} {
         replace_cell [get_cells $name] [get_lib_cells */$master]
         incr returned
       }

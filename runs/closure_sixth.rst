@@ -1,7 +1,7 @@
 Sixth closure runs
 ==================
 
-Runs 41 to 55 start from release 1.2 (commit 006a6fa, ``release_1_2.rst``),
+Runs 41 to 56 start from release 1.2 (commit 006a6fa, ``release_1_2.rst``),
 whose sign-off misses setup at SS by 34.7 ps on 106 ends, in two groups:
 the request inputs into ``u_intake.head_q`` and the residency bitmap reads
 into ``u_collide.cl_dword_mask``. ``closure_fifth.rst`` showed that two
@@ -182,6 +182,58 @@ picture-setup``).
 
 .. image:: run_50.png
    :width: 260
+
+Margin in the routed repair (run 56, taken)
+-------------------------------------------
+
+The sign-off on run 50's layout (the working folder of run 50, whose final
+DEF a clean clone of db7eab0 rebuilt byte for byte) read setup at SS in
+func mode at -6.7 ps on 28 of 61,422 ends, -0.057 ns in all, worst
+``u_residency.g_bitmap[3].u_bitmap.u_ram/rd_out[56]`` to
+``u_core.u_collide.cl_first_line[0]``, where the flow read -1.9 ps; the 18
+other checks that had ended by then passed (size, placement, structure,
+design, bench, grid, crossings, equiv, coverage, lvs, power, electrical,
+parasitics, corners, rtl, macros, ir and gatesim), with the rest, the
+constraint audit among them, still running. The routed repair itself had left +1.0 ps
+(``setup.log``). The slack give-back that follows it swapped cells with 6
+ps or more of slack to LVT and returned only those whose path then
+missed, so its passes at 15, 10 and 6 ps took the worst end to +0.2, +0.1
+and -1.9 ps, with the SLVT share at 8.3% against the flow's cap of 20%.
+The sign-off reads the worst end 2.8 ps (release 1.2) and 4.8 ps (run 50)
+worse than the flow.
+
+Two changes to the last stage (``flow/eco_setup.tcl``) follow from that:
+the routed repair aims at 8 ps of setup margin instead of 0, and the
+give-back stops at the 15 ps pass and returns every cell whose path ends
+below that margin and below its slack before. Run 56 redid that stage
+alone on run 50's routed design:
+
+================================== ============ ============
+figure                             run 50       run 56
+================================== ============ ============
+after the routed repair, flow, SS  +1.0 ps      +8.6 ps
+after the give-back, flow, SS      -1.9 ps      +8.0 ps
+hold, flow, SS / FF                +16.9/+4.4   +19.5/+6.5
+SLVT share after the give-back     8.34%        9.22%
+logic cells, final layout          180,566      180,945
+hold buffers                       27,802       27,802
+sign-off setup, func, SS           -6.7 ps      +1.6 ps
+sign-off hold, worst of all        met          +6.4 ps (shift, FF)
+================================== ============ ============
+
+(sign-off: ``signoff run --only parasitics,slack,electrical,corners`` on
+run 56's layout, 18 min; the three other checks passed, and the slack
+check failed only on the pending row for setup, which had nothing left
+under it and leaves ``signoff/pending``.) The worst sign-off end is now
+``u_core.g_lane[4].u_lane.result_dword[1]`` to
+``u_core.g_lane[7].u_lane.ex2_value[26]`` at +1.6 ps, then
+``u_core.u_issue.ex2_valid`` to ``u_intake.u_beat_gate.u_icg/ENA`` at
++2.6 ps and the bitmap 3 read into ``cl_first_line`` at +4.2 ps.
+Routed at SS the register skew is 68.7 ps and the subtree means lie up to
+27.4 ps below the estimate (40.6 and 17.4 ps at FF). The hold buffers
+feed scan inputs (15,331), ports (6,891), other registers (5,133) and SRAM
+inputs (447). The stage took 383 s at six threads. The whole sign-off of
+this layout from a clean clone has not been run.
 
 Residency bit last (runs 53 to 55, not kept)
 --------------------------------------------

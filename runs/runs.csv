@@ -96,3 +96,4 @@ setup,-108.0,-39751.6,8.3,,0,,"run 52: as 50, placement seed 3; skew 53.3 ps; cl
 setup,-117.2,-115438.8,7.0,,0,,"run 53: residency bit applied last in the collision unit (trial branch), flow's own draw; skew 59.3 ps; closure_sixth.rst",126430,185775,,16756,295205
 setup,-117.5,-109029.2,7.3,,0,,"run 54: as 53, placement seed 2; skew 115.5 ps; closure_sixth.rst",126430,194161,,16756,295692
 setup,-94.8,-86506.1,7.6,,0,,"run 55: as 53, placement seed 3; closure_sixth.rst",126430,188463,,16756,292861
+setup,8.0,0.0,6.5,,0,,"run 56: run 50 with the routed repair aiming at 8 ps and the give-back keeping it; sign-off slack check +1.6 ps setup, +6.4 ps hold; skew 68.7 ps; closure_sixth.rst",125550,180945,27802,16756,285027
