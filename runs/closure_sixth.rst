@@ -232,8 +232,11 @@ under it and leaves ``signoff/pending``.) The worst sign-off end is now
 Routed at SS the register skew is 68.7 ps and the subtree means lie up to
 27.4 ps below the estimate (40.6 and 17.4 ps at FF). The hold buffers
 feed scan inputs (15,331), ports (6,891), other registers (5,133) and SRAM
-inputs (447). The stage took 383 s at six threads. The whole sign-off of
-this layout from a clean clone has not been run.
+inputs (447). The stage took 383 s at six threads. The CI run of commit 639da6a,
+which carries the change, built the same clock tree and global-routed
+DEFs byte for byte as the clean clone of db7eab0, so run 56's layout is
+the one that main builds. The whole sign-off of this layout from a clean
+clone has not been run.
 
 Residency bit last (runs 53 to 55, not kept)
 --------------------------------------------
