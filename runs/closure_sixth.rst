@@ -191,10 +191,16 @@ DEF a clean clone of db7eab0 rebuilt byte for byte) read setup at SS in
 func mode at -6.7 ps on 28 of 61,422 ends, -0.057 ns in all, worst
 ``u_residency.g_bitmap[3].u_bitmap.u_ram/rd_out[56]`` to
 ``u_core.u_collide.cl_first_line[0]``, where the flow read -1.9 ps; the 18
-other checks that had ended by then passed (size, placement, structure,
-design, bench, grid, crossings, equiv, coverage, lvs, power, electrical,
-parasitics, corners, rtl, macros, ir and gatesim), with the rest, the
-constraint audit among them, still running. The routed repair itself had left +1.0 ps
+other checks that ended passed (size, placement, structure, design,
+bench, grid, crossings, equiv, coverage, lvs, power, electrical,
+parasitics, corners, rtl, macros, ir and gatesim). That run, a
+``make signoff`` in run 50's folder, did not end: the kernel's
+out-of-memory killer stopped the sign-off command at 3,778 s (12.2 GB
+resident), while the slack check of run 56 below and a CI run shared the
+machine against the rule of one sign-off at a time. The constraint audit,
+drc, routing and mutants checks of the high-effort layout have therefore
+not been run; the project's reports of that run all passed (``project
+reports exit 0``). The routed repair itself had left +1.0 ps
 (``setup.log``). The slack give-back that follows it swapped cells with 6
 ps or more of slack to LVT and returned only those whose path then
 missed, so its passes at 15, 10 and 6 ps took the worst end to +0.2, +0.1
