@@ -7,12 +7,13 @@ connect and clock the copies. The ports and their behaviour are specified in
 the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
 specification, section Clocks, resets and modes.
 
-Every figure here comes from release 1.1, the layout that ``make signoff``
-built from commit d79074b in a clean clone (run record Release 1.1,
-``runs/release_1_1.rst``), and says so. Release 1.1 shares every stage up
-to the hold ECO with release 1.0, so its pins, clock tree, chains and grid
-are release 1.0's. Where release 1.1 did not measure a figure, this document says
-so.
+Every figure here comes from release 1.3, the layout that ``make signoff``
+built from commit 27fe55d in a clean clone (run record Release 1.3,
+``runs/release_1_3.rst``), and says so. Release 1.3 has the pins, grid
+and tracks of release 1.0 (its pin, track and supply tables below equal
+theirs line by line), but a new placement, clock tree, chain order and
+routing, because the router runs at high effort in every layout stage.
+Where release 1.3 did not measure a figure, this document says so.
 
 Outline and pins
 ----------------
@@ -36,7 +37,7 @@ straps. The pins are laid out by the data flow:
 Every pin is a minimum shape that touches the die edge: 0.084 by 0.024 um on
 M4, 0.024 by 0.084 um on M5 and 0.032 by 0.070 um for ``clk`` on M7. The
 table below is printed by ``python3 flow/pin_map.py
-build/flow/final/iau.def`` from the final DEF of release 1.1 (the same as
+build/flow/final/iau.def`` from the final DEF of release 1.3 (the same as
 release 1.0's). Positions are pin centres along the edge, y on the west and
 east edges and x on the north and south edges, in um from the lower left
 corner.
@@ -101,16 +102,17 @@ y = 0.016 + 0.064 n um and the M7 tracks vertically at x = 0.016 + 0.064 n
 um. Each kept track carries a routing blockage exactly one minimum wire wide
 across the die, which the router, the power grid and every later repair
 respect. The routed rule report (``make rule-report-routed``), which counts
-signal shapes on kept tracks, is not part of ``make signoff``. It was run on
-its own on the routed DEF of release 1.0 (the same as release 1.1's),
-before the hold ECO, and on the final DEF of release 1.1, and found no
-signal shape on a kept track. The block still uses the tracks beside each
+signal shapes on kept tracks, runs in CI on the routed DEF before the hold
+ECO but is not part of ``make signoff``. It was also run on its own, with
+the same arguments, on the final DEF of release 1.3, and found no signal
+shape on a kept track, no clock trunk wire below M6 on its 39 trunk nets
+and no padded cell short of its sites. The block still uses the tracks beside each
 kept track, so a chip wire on a kept track must be of minimum width
 (0.032 um).
 
 The table is printed by ``python3 flow/pin_map.py build/flow/final/iau.def
 --table tracks`` from the blockages and tracks of the final DEF of release
-1.0.
+1.3 (the same as release 1.0's).
 
 ===== ========== ============== ========= ===================== ======== ======== ======= ========
 layer direction  track pitch um kept free which                 width um first um last um pitch um
@@ -142,23 +144,23 @@ port            edge   layer position      period
 the block's trunk never drops below M6. ``clk`` and ``ring_clk`` are
 asynchronous to each other.
 
-The insertion delay from each clock pin to the registers of release 1.1,
+The insertion delay from each clock pin to the registers of release 1.3,
 from the final layout with its nominal extraction (``make clock-report``,
 written to ``build/flow/reports/clocks/``), is:
 
 ============ ====== ====== ======== ========= ======== ==========
 clock        corner sinks  min ps   mean ps   max ps   spread ps
 ============ ====== ====== ======== ========= ======== ==========
-``clk``      SS     27,235 392.0    412.6     448.1    56.1
-``clk``      FF     27,235 229.4    245.8     265.0    35.6
-``ring_clk`` SS     86     146.7    152.1     161.3    14.7
-``ring_clk`` FF     86     87.8     91.1      96.6     8.8
+``clk``      SS     27,235 379.8    406.4     448.5    68.7
+``clk``      FF     27,235 225.1    240.9     265.7    40.6
+``ring_clk`` SS     86     149.6    154.7     161.8    12.2
+``ring_clk`` FF     86     88.8     92.0      96.4     7.6
 ============ ====== ====== ======== ========= ======== ==========
 
 The block's port budgets count from the mean clock arrival at its
 registers, not from the clock pin. The chip therefore times its side of
 each channel against the arrival at the ``clk`` pin plus the mean insertion
-delay above (412.6 ps at SS and 245.8 ps at FF in release 1.1).
+delay above (406.4 ps at SS and 240.9 ps at FF in release 1.3).
 
 The registers that an interface's inputs feed, and those that drive its
 outputs, must lie within the larger of 5% of their clock's period and 30 ps
@@ -168,28 +170,28 @@ of that clock's mean arrival, at both corners. This window is 45 ps on
 the estimated tree at the slow corner and stops if one lies outside the
 window, so no layout is routed with such a register. ``flow/clock_report.tcl``
 then judges the final layout at both corners and fails on a register
-outside the window. In release 1.1 the worst port registers of the final
+outside the window. In release 1.3 the worst port registers of the final
 layout lie at these offsets from the mean:
 
 ============== ============ ========= ========== ========== =======
 interface      clock        registers SS ps      FF ps      window
 ============== ============ ========= ========== ========== =======
-request        ``clk``      3,208     +32.8      +19.1      45 ps
-response       ``clk``      559       +35.5      +14.7      45 ps
-L2 request     ``clk``      1,063     -20.6      -15.0      45 ps
-L2 fill        ``clk``      2,132     +17.9      +14.6      45 ps
-ring in        ``ring_clk`` 68        +6.1       +3.7       200 ps
-ring out       ``ring_clk`` 17        -5.2       -3.1       200 ps
+request        ``clk``      3,208     +20.5      +22.2      45 ps
+response       ``clk``      559       -18.5      -12.2      45 ps
+L2 request     ``clk``      1,063     -26.7      -12.3      45 ps
+L2 fill        ``clk``      2,132     +17.7      +11.4      45 ps
+ring in        ``ring_clk`` 68        +7.1       +4.4       200 ps
+ring out       ``ring_clk`` 17        -4.5       -3.0       200 ps
 ============== ============ ========= ========== ========== =======
 
-On the estimated tree the clock tree stage measured at most +32.4 ps, on the
-request registers (``build/flow/cts.rpt``).
+On the estimated tree the clock tree stage measured at most +24.9 ps, on the
+response registers (``build/flow/cts.rpt``).
 
 The 24 SRAMs are not on the register tree. The macros ask 50 ps of hold at
 every input, so each one is clocked through a short chain of buffers of its
 own, tapped from its own domain's tree where the arrival is 50 ps ahead of
 the register mean (``flow/cts.tcl``, section SRAM CLOCKS). A residency
-macro taps the subtree of the residency gate. The chains of release 1.0
+macro taps the subtree of the residency gate. The chains of release 1.3
 have one to four buffers. Their clocks lie at these offsets from the
 register mean, estimated by the clock tree stage (``build/flow/cts.rpt``)
 and routed in the clock report (section ``sram clock pin``):
@@ -197,19 +199,23 @@ and routed in the clock report (section ``sram clock pin``):
 ============================ ====== ====== ======
 clock at the macro pins      corner min ps max ps
 ============================ ====== ====== ======
-estimated, clock tree stage  SS     -81.6  +61.5
-routed, final layout         SS     -84.2  +52.8
-routed, final layout         FF     -51.3  +34.2
+estimated, clock tree stage  SS     -66.3  +88.9
+routed, final layout         SS     -72.9  +79.3
+routed, final layout         FF     -47.2  +46.4
 ============================ ====== ====== ======
 
-The earliest is line macro 2 (``u_core.u_linebuf.g_quarter[2]``) and the
-latest is bitmap macro 3 (``u_residency.g_bitmap[3]``). The late macros are
-the far residency macros, bitmap and counter macros 2 and 3, which lie in
-the upper half of the residency columns and tap the residency gate's output
-through two to four buffers. Routed at SS, bitmap macro 3 and counter macro
-3 arrive 52.8 and 26.4 ps after the register mean and so keep none of the
-lead, bitmap macro 2 keeps 1.7 ps of it and counter macro 2 keeps 25.7 ps.
-The tap search ended with bitmap macro 3 at 111.5 ps behind its aim.
+Routed, the earliest is operand queue macro 1 of bank 0
+(``u_core.u_opqueue.g_bank[0].g_macro[1]``) and the latest is bitmap macro
+3 (``u_residency.g_bitmap[3]``). The late macros are the far residency
+macros, bitmap and counter macros 2 and 3, which lie in the upper half of
+the residency columns and tap the residency gate's output through two to
+four buffers. Routed at SS, bitmap macro 3, counter macro 3 and bitmap
+macro 2 arrive 79.3, 53.3 and 33.8 ps after the register mean and so keep
+none of the lead, and counter macro 2 keeps 1.2 ps of it. The tap search
+ended with its worst macro 144.8 ps behind its aim. The macros' hold is
+met all the same: the sign-off's slack check passes hold at every corner,
+and the paths into the macros keep +16.5 ps of hold at FF (section SRAM
+timing estimates).
 
 Resets
 ------
@@ -290,7 +296,7 @@ Power
 The block's supply pins are its M8 and M9 straps over the whole core, and
 the chip's grid connects to the M9 straps from above. The table is printed
 by ``python3 flow/pin_map.py build/flow/final/iau.def --table supply`` from
-the final DEF of release 1.1 (the same as release 1.0's). Positions are
+the final DEF of release 1.3 (the same as release 1.0's). Positions are
 strap centres, x for vertical straps and y for horizontal ones.
 
 ======= ===== ========== ====== ======== ======== ======= ========
@@ -302,7 +308,7 @@ net     layer direction  straps width um first um last um pitch um
 ``VSS`` M9    vertical   25     1.600    4.720    250.480 10.240
 ======= ===== ========== ====== ======== ======== ======= ========
 
-The grid of release 1.0, as ``flow/settings.tcl`` (section POWER GRID) and
+The grid of release 1.0 and 1.3, as ``flow/settings.tcl`` (section POWER GRID) and
 ``flow/grid.tcl`` build it, is:
 
 ===== ===================== ======== ======== ===========================================
@@ -321,7 +327,7 @@ M9    vertical straps       1.600    10.24    VDD and VSS 5.12 um apart
 ===== ===================== ======== ======== ===========================================
 
 The channel straps are placed from the macro placement, so every channel
-between the SRAM columns carries M5 straps of both nets. In release 1.0 the
+between the SRAM columns carries M5 straps of both nets. In release 1.0 and 1.3 the
 grid stage added 15 of them in six channels (``build/flow/grid.rpt``),
 and no supply shape lies on a kept track. The fewest vias over an SRAM are
 110 from its M4 pins to M5 and 32 from M5 to M8, both on VSS. The pitches
@@ -331,14 +337,14 @@ The specification limits static IR drop to 3% of the supply on each rail,
 with each SRAM at 3 mW and all of them active. Sign-off feeds each supply
 net at the block's M9 pins and holds the drop below them to the whole 3%,
 so the drop in the chip's grid down to the M9 straps comes on top. The
-sign-off of release 1.1 meets the limit on both rails (static analysis,
+sign-off of release 1.3 meets the limit on both rails (static analysis,
 ``ir`` check), with the worst drop at an SRAM's supply pins:
 
 ===== =============== ===== =============================== ======
 rail  drop            limit worst place                     result
 ===== =============== ===== =============================== ======
-VDD   1.01% (7.09 mV) 3%    (187.3, 122.8) um, line macro 0 pass
-VSS   1.22% (8.53 mV) 3%    (23.5, 52.7) um, bitmap macro 0 pass
+VDD   1.02% (7.11 mV) 3%    (187.3, 122.8) um, line macro 0 pass
+VSS   1.23% (8.61 mV) 3%    (23.5, 52.7) um, bitmap macro 0 pass
 ===== =============== ===== =============================== ======
 
 Scan
@@ -373,7 +379,7 @@ through, so the tester controls the resets during capture. Only the
 functional and shift modes are constrained and signed off. Capture has no
 constraints of its own.
 
-The chains of release 1.0 (``build/flow/stitch.rpt``):
+The chains of release 1.3 (``build/flow/stitch.rpt``):
 
 ============ ======= ===========================================
 chains       flops   notes
@@ -385,7 +391,7 @@ all 16       27,321
 ============ ======= ===========================================
 
 ``scan_en`` reaches 28,984 pins of scan flops and clock gates through a tree
-of 739 buffers when the chains are stitched, and the clock tree stage
+of 735 buffers when the chains are stitched, and the clock tree stage
 repairs that tree again once the gates have moved.
 
 Each scan input is given a buffer at its pin when the chains are stitched
@@ -402,37 +408,41 @@ ECO's hold margin at either corner. The setup repair that follows the hold
 ECO times the functional mode only, so its stage reports shift-mode timing
 at both corners when it ends (``build/flow/setup.rpt``).
 
-In release 1.0 and 1.1 the clock tree stage found 8 ends short of
-shift-mode hold (worst -50.2 ps) and the hold ECO found 3 (worst -2.6 ps),
-and no scan input needed a delay cell. Every scan input of the final DEF
-reaches its chain through its buffer. The sign-off of release 1.1 meets
-shift-mode hold at every corner, and at TT and FF its worst hold path in
-shift mode starts at a scan input:
+In release 1.3 the clock tree stage found 6 ends short of shift-mode hold
+(worst -50.0 ps) and the hold ECO found 6 (worst -20.9 ps), and no scan
+input needed a delay cell. Every scan input of the final DEF
+reaches its chain through its buffer. The sign-off of release 1.3 meets
+shift-mode hold at every corner. Its worst hold path in shift mode lies
+inside the block at every corner, and the worst path from a scan input,
+read from the sign-off's own slack tables (``timing/shift/CORNER/sta.tsv``
+in its output folder), keeps more:
 
-====== ========== ==================================================================
-corner hold slack worst path, shift mode
-====== ========== ==================================================================
-SS     +19.3 ps   ``u_core.u_linebuf.line_slot[2]`` to the scan input of ``line_loaded[2]``
-TT     +8.5 ps    ``scan_in[12]`` to ``u_core.u_l2if.g_entry[0].data[72]``
-FF     +3.7 ps    the same
-====== ========== ==================================================================
+====== ========== ============================================================== ============
+corner hold slack worst path, shift mode                                         from a scan
+                                                                                 input
+====== ========== ============================================================== ============
+SS     +19.0 ps   ``u_intake.head_q[303]`` to the scan input of ``head_q[456]``  +42.5 ps
+TT     +10.5 ps   the same                                                       +29.2 ps
+FF     +6.4 ps    the same                                                       +17.1 ps
+====== ========== ============================================================== ============
 
-The chip's scan wiring can therefore count on the block's input hold in
-shift mode. It holds for the minimum input delay of 0, counted like every
-port budget from the mean clock arrival at the registers, with 3.7 ps to
-spare at FF.
+The worst scan input at every corner is ``scan_in[11]``, into
+``u_core.u_l2if.g_entry[1].data[69]``. The chip's scan wiring can
+therefore count on the block's input hold in shift mode. It holds for the
+minimum input delay of 0, counted like every port budget from the mean
+clock arrival at the registers, with 17.1 ps to spare at FF.
 
-The hold repairs of both modes left 27,125 hold buffers in the final
-layout. The clock report counts them by what they feed:
+The hold repairs of both modes left 27,802 hold buffers in the final
+layout of release 1.3. The clock report counts them by what they feed:
 
 ======================================== ======
 hold buffers                             count
 ======================================== ======
-on scan inputs of flops                  15,450
-behind input ports other than scan ports 6,658
-on other register and gate inputs        4,638
-on SRAM inputs                           379
-all                                      27,125
+on scan inputs of flops                  15,331
+behind input ports other than scan ports 6,891
+on other register and gate inputs        5,133
+on SRAM inputs                           447
+all                                      27,802
 ======================================== ======
 
 SRAM timing estimates
@@ -460,23 +470,27 @@ the two SRAM masters       0.90  1.10  the macros' own delay arcs
 The SRAM derate is given with ``-cell_delay``, so it widens the
 clock-to-output delay (218 ps becomes 239.8 ps late and 196.2 ps early) but
 leaves the 50 ps setup and hold checks at the macro pins as the view gives
-them, as the path reports of release 1.1 show.
+them, as the path reports of release 1.3 show.
 
-The SRAM paths of release 1.1, from ``flow/risk_report.tcl`` on the final
+The SRAM paths of release 1.3, from ``flow/risk_report.tcl`` on the final
 database with its nominal extraction, are all estimates:
 
 =================== ======================== =========== =========== ===========
 paths               SS setup ps              SS hold ps  FF setup ps FF hold ps
 =================== ======================== =========== =========== ===========
-into the macros     -5.0, 7 ends fail        +88.3       +277.1      +15.3
-out of the macros   -20.4, 57 ends fail      +76.3       +206.2      +132.6
+into the macros     +7.9                     +91.7       +304.9      +16.5
+out of the macros   +8.0                     +81.2       +196.0      +129.0
 =================== ======================== =========== =========== ===========
 
-The worst setup path into the macros is the bitmap address from the intake's
-TM logic (``u_intake.head_q`` to ``addr_in`` of bitmap macro 0), and the worst
-out of them runs from bitmap macro 3 to ``u_core.u_collide.cl_dword_mask``.
-The hold margin at FF into the macros (+15.3 ps, on the write data of
-bitmap macro 0) rests wholly on the typical 50 ps hold.
+No SRAM path misses at either corner. The worst setup path into the macros
+is the bitmap address from the intake's TM logic (``u_intake.head_q`` to
+``addr_in`` of bitmap macro 0), and the worst out of them runs from bitmap
+macro 3 to ``u_core.u_collide.cl_dword_mask``. These two keep 7.9 and 8.0
+ps, which is the margin that the repair on the routed layout aims at, so
+an SRAM view slower than the typical one by more than that breaks them.
+The hold margin at FF into the macros (+16.5 ps, on the address of bitmap
+macro 1 from ``u_residency.bitmap_write_q[1]``) rests wholly on the
+typical 50 ps hold.
 
 Hand-off views
 --------------
@@ -575,17 +589,17 @@ reconvergence pessimism removal (CRPR). The view cannot carry the CRPR
 credit for the clock path that a port register shares with the reference
 register, so its output slacks read lower than the flat run with CRPR by
 that credit. The 2 ps covers the interpolation in the view's tables, which
-reached 1.27 ps at SS in release 1.1. It is a quarter of the 8 ps hold
+reached 1.78 ps at SS in release 1.3 (setup of ``req_rid[4]``). It is a quarter of the 8 ps hold
 uncertainty, so an arc that is off by enough to matter at the chip level
-fails. Slack of the view less that of the flat run, in release 1.1, in ps:
+fails. Slack of the view less that of the flat run, in release 1.3, in ps:
 
 ====== ============= ============= ============= ============= =====================
 corner inputs setup  inputs hold   outputs setup outputs hold  outputs, flat with
                                                                CRPR (setup, hold)
 ====== ============= ============= ============= ============= =====================
-SS     -0.83 to 0.01 -0.01 to 0.01 -1.27 to 0.50 -0.85 to 0.00 -18.1 to -10.5
-TT     -0.67 to 0.01 -0.01 to 0.01 -0.67 to 0.38 -0.52 to 0.00 -14.6 to -8.1
-FF     -0.61 to 0.01 -0.01 to 0.01 -0.66 to 0.16 -0.48 to 0.00 -10.7 to -7.0
+SS     -1.78 to 0.01 -0.01 to 0.01 -1.25 to 0.68 -0.84 to 0.01 -18.9 to -8.3
+TT     -0.47 to 0.01 -0.01 to 0.01 -0.58 to 0.56 -0.67 to 0.00 -29.2 to -6.6
+FF     -0.41 to 0.01 -0.01 to 0.01 -0.55 to 0.19 -0.44 to 0.00 -9.6 to -5.4
 ====== ============= ============= ============= ============= =====================
 
 The SDC views, the netlist and the SPEF have no check of their own here.

@@ -334,9 +334,9 @@ Known risks
 -----------
 
 The requirements name four risks of this design. For each this section gives the
-figures of a named run that show how it ended, now release 1.1 (built by
-``make signoff`` from commit d79074b in a clean clone, run record Release
-1.1, ``runs/release_1_1.rst``), taken from its final database and nominal
+figures of a named run that show how it ended, now release 1.3 (built by
+``make signoff`` from commit 27fe55d in a clean clone, run record Release
+1.3, ``runs/release_1_3.rst``), taken from its final database and nominal
 extraction. The figures that the flow's own reports do not give come from
 ``flow/risk_report.tcl``, which the router runs on a final database and its
 SPEF (``FLOW_LAYOUT``, ``FLOW_SPEF``) and which writes
@@ -357,16 +357,16 @@ divided by its free tracks times their length in the region, with the M5
 supply straps not taken off.
 
 =============================================== ================================ ==============================
-figure                                          release 1.1                      from
+figure                                          release 1.3                      from
 =============================================== ================================ ==============================
-global route, last incremental pass             overflow of 1,168 before its     ``build/flow/groute.log``
+global route, last incremental pass             overflow of 325 before its       ``build/flow/groute.log``
                                                 rerouting passes (the figure
                                                 after them is not logged); 12%
                                                 of the die over what detailed
-                                                routing can fill, up to 136% at
-                                                (47.9, 54.7) um beside the
-                                                residency channel
-router violations                               35,380 after the first pass, 0   ``build/flow/route.log``,
+                                                routing can fill, up to 135%
+                                                near (61.6, 76.4) um, at the
+                                                east edge of counter macro 0
+router violations                               34,022 after the first pass, 0   ``build/flow/route.log``,
                                                 at the end, 0 after the hold     ``route_drc.rpt``,
                                                 ECO, the setup repair and fill   ``eco_drc.rpt``,
                                                                                  ``setup.log``,
@@ -375,21 +375,22 @@ rule report, routed                             0.0 um trunk wire below M6, 0   
                                                 signal shapes on kept tracks, 0  ``flow/rule_report.py``
                                                 padded cells short of their
                                                 sites, on the routed DEF before
-                                                the hold ECO and on the final
-                                                DEF
-trunk nets                                      56                               ``build/flow/cts.rpt``
-wire use in the line region, M5, M6, M7         38.8%, 43.1%, 48.1%              ``risk_report.tcl``
-wire use over the die, M5, M6, M7               28.2%, 36.7%, 36.7%              ``risk_report.tcl``
-trunk wire in the line region                   209.9 um on M6, 179.8 um on M7   ``risk_report.tcl``
+                                                the hold ECO (CI of 639da6a)
+                                                and on the final DEF
+trunk nets                                      39                               ``build/flow/cts.rpt``
+wire use in the line region, M5, M6, M7         38.6%, 44.1%, 47.9%              ``risk_report.tcl``
+wire use over the die, M5, M6, M7               28.1%, 37.0%, 36.6%              ``risk_report.tcl``
+trunk wire in the line region                   344.9 um on M6, 405.4 um on M7   ``risk_report.tcl``
 =============================================== ================================ ==============================
 
-The crossbar routed without a violation in release 1.1. The routed rule
-report, which ``make signoff`` does not run, was run on its own on the
-routed DEF, and ``flow/rule_report.py`` on the final DEF, which also
-carries the hold ECO, the setup repair and fill. Every count in both is
-zero. The line region is fuller than the die as a whole, most of all on M7,
-at 48.1% of its free tracks against 36.7%, while the global router's worst
-congestion lay beside the residency channel. The router keeps no place for
+The crossbar routed without a violation in release 1.3. The routed rule
+report, which ``make signoff`` does not run, ran in CI of 639da6a (the same
+layout up to the hold ECO) on the routed DEF, and ``flow/rule_report.py``
+ran on its own on the final DEF, which also carries the hold ECO, the
+setup repair and fill. Every count in both is zero. The line region is
+fuller than the die as a whole, most of all on M7, at 47.9% of its free
+tracks against 36.6%, while the global router's worst congestion lay
+beside the residency columns. The router keeps no place for
 the violations of its first pass, so the share of the line region in them
 is not known.
 
@@ -407,22 +408,21 @@ ALU and registers the new value.
 ============================ ==================== ========= ===== =============
 group                        ends                 slack     cells failing ends
 ============================ ==================== ========= ===== =============
-EX1 compare                  ``ex2_forward``      +161.8 ps 10    0
-EX1 line view                ``ex2_value``        -8.2 ps   12    23
-EX2 select and ALU           ``result_new``       -10.7 ps  25    8
-EX2 from forward select      ``result_new``       -1.3 ps   25    4
-whole block                                       -22.5 ps  17    148
+EX1 compare                  ``ex2_forward``      +160.7 ps 9     0
+EX1 line view                ``ex2_value``        +6.4 ps   14    0
+EX2 select and ALU           ``result_new``       +7.3 ps   18    0
+EX2 from forward select      ``result_new``       +7.8 ps   19    0
+whole block                                       +6.4 ps   14    0
 ============================ ==================== ========= ===== =============
 
-EX2 now holds the loop. It misses by 10.7 ps at 8 ends, on a path from
-lane 5's ``result_new`` through an inverter, the select and the ALU's adder
-to lane 3's ``result_new``, whose capture clock arrives 54.2 ps before its
-launch clock. The line view in EX1 misses by 8.2 ps at 23 ends. Its worst
-path runs from lane 1's ``result_new`` to lane 5's ``ex2_value``, and its
-capture clock arrives 50.0 ps before its launch clock. From the forward
-select EX2 misses by 1.3 ps at 4 ends. The compare in EX1 has margin. None
-of these is the block's worst path, which runs from the input
-``req_rid[4]`` to ``u_intake.head_q``.
+The loop meets timing in release 1.3, and it holds the block's worst path.
+The line view in EX1 keeps 6.4 ps, on a path from lane 5's
+``result_new`` to lane 0's ``ex2_value``, the worst of the whole block in
+this report. EX2 keeps 7.3 ps through the select and the ALU (lane 7's
+``result_new`` to lane 0's) and 7.8 ps from the forward select. The compare
+in EX1 has margin. All three EX groups end near the 8 ps that the repair on
+the routed layout aims at, so the loop, not a port or an SRAM path, is the
+first to go if the block is slower than its models.
 
 Residency fanout
 ~~~~~~~~~~~~~~~~
@@ -431,35 +431,35 @@ In RL the residency bit of each of a group's lines (up to four) is picked
 from the 128-bit bitmap words and spread to all 16 lanes. It sets each
 lane's status (``cl_status``) and OK flag (``cl_ok``), which lets the lane's
 atomic be applied and so write the line, and it feeds the CL decision
-registers. The words leave the four bitmap macros on 512 nets with 1,825
+registers. The words leave the four bitmap macros on 512 nets with 1,533
 loads. Every end that they reach in the cycle:
 
 ==================================== ==== ========= ===== =================
 end registers                        ends slack     cells buffers and
                                                           inverters, deepest
 ==================================== ==== ========= ===== =================
-``u_core.u_collide.cl_dword_mask``   128  -20.4 ps  25    10
-``u_core.u_collide.cl_first_line``   2    -14.1 ps  22    8
-``u_core.u_collide.cl_needed``       4    +0.3 ps   24    10
-``u_core.u_collide.cl_status``       16   +2.8 ps   23    11
-``u_core.u_collide.cl_loadable``     4    +4.3 ps   24    10
-``u_core.u_collide.cl_ok``           16   +5.1 ps   23    11
-``u_residency.queue_pending_q``      12   +14.9 ps  21    4
-``u_residency.used_q``               2    +42.9 ps  20    5
-``u_residency.tail_q``               2    +45.2 ps  20    5
-``u_intake.rl_resident_q``           4    +170.5 ps 13    4
+``u_core.u_collide.cl_dword_mask``   128  +8.0 ps   22    11
+``u_core.u_collide.cl_first_line``   2    +11.1 ps  22    9
+``u_core.u_collide.cl_status``       16   +12.1 ps  22    12
+``u_core.u_collide.cl_ok``           16   +14.4 ps  22    12
+``u_core.u_collide.cl_loadable``     4    +17.4 ps  22    10
+``u_core.u_collide.cl_needed``       4    +18.3 ps  22    8
+``u_residency.queue_pending_q``      12   +19.0 ps  21    5
+``u_residency.used_q``               2    +20.3 ps  20    4
+``u_residency.tail_q``               2    +50.3 ps  19    5
+``u_intake.rl_resident_q``           4    +231.1 ps 11    4
 ==================================== ==== ========= ===== =================
 
 The paths that spread the bit to the lanes' status and OK flags pass at
-most eleven buffers and inverters, and those to the dword masks ten, hold
-buffers included. Only the dword masks and the first-line registers miss.
-On the worst path to a lane's status the macro takes 239.8 ps from its
-clock, and the macro pin's net of 21.3 fF with the first gate behind it
-another 67.7 ps. None of the four buffers and inverters behind that gate is
-a hold buffer. Both worst paths start at bitmap macro 3, whose clock,
-routed at SS, arrives 52.8 ps after the register mean, against a lead of
-50 ps aimed for. All of these figures rest on the SRAM's typical view and
-are estimates.
+most twelve buffers and inverters, and those to the dword masks eleven,
+hold buffers included. No end misses; the dword masks keep the least, 8.0
+ps. On the worst path to a lane's status the macro takes 239.8 ps from its
+clock, and the first inverter on the macro pin's net of 12.8 fF another
+22.3 ps. None of the ten buffers and inverters on that path is a hold
+buffer. Both worst paths start at bitmap macro 3, whose clock, routed at
+SS, arrives 79.3 ps after the register mean, against a lead of 50 ps aimed
+for. All of these figures rest on the SRAM's typical view and are
+estimates.
 
 Root-level clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -467,36 +467,35 @@ Root-level clock gates
 The idle limit puts the RTL's own clock gates (``*.u_icg``) on the trunk,
 one for each group of registers that idles together. The trunk above them
 keeps switching when all of them are closed, and a gate with a shallow
-subtree saves little below it. The subtrees of ``clk`` in release 1.1, by
+subtree saves little below it. The subtrees of ``clk`` in release 1.3, by
 the deepest level of cells between a gate and its sinks:
 
 ================ ===== ====== ================== ========================================
 levels below     gates sinks  cells above a gate gates
 ================ ===== ====== ================== ========================================
-0                2     27     8                  resource table access, L2 fill
-1                37    1,418  7                  32 resource table entries, L2 request,
+0                2     27     8 to 9             resource table access, L2 fill
+1                37    1,418  7 to 8             32 resource table entries, L2 request,
                                                  intake control, 3 residency queues
-2                1     1,024  5                  line port
-3                7     5,650  4 to 6             L2 entries and data, replay, intake head,
-                                                 RL and spare
-4                11    11,664 3 to 5             ALU lane group 1, working lines, line
-                                                 tags, collision data and decision,
-                                                 intake entries and beat, residency
-5                3     3,193  3                  ALU lane group 0, collision group,
-                                                 response
-no root gate           4,283  6 to 10 to a sink  registers and SRAMs on the trunk
+2                3     1,115  6                  intake head, RL and spare
+3                8     8,631  5                  L2 entries and data, working lines, line
+                                                 port, replay
+4                11    11,785 4 to 5             ALU lane groups 0 and 1, line tags,
+                                                 collision data, decision and group,
+                                                 response, intake entries and beat,
+                                                 residency
+no root gate           4,283  7 to 10 to a sink  registers and SRAMs on the trunk
 ================ ===== ====== ================== ========================================
 
-Of the clock tree's cells, 773 lie above the 61 root gates or beside them on
-the way to ungated sinks, and 2,486 lie below them.
+Of the clock tree's cells, 765 lie above the 61 root gates or beside them on
+the way to ungated sinks, and 2,574 lie below them.
 
 ============================================= ========================
-figure                                        release 1.1, TT
+figure                                        release 1.3, TT
 ============================================= ========================
-idle standard-cell power                      6.898 mW
-of which the clock network                    3.731 mW
-workload standard-cell power                  63.029 mW
-idle against workload (limit 15%)             10.94%, pass
+idle standard-cell power                      6.799 mW
+of which the clock network                    3.685 mW
+workload standard-cell power                  61.563 mW
+idle against workload (limit 15%)             11.04%, pass
 ``clk`` edges at its sinks in idle            6.4% of cycles
 ============================================= ========================
 
