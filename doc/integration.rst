@@ -8,7 +8,7 @@ the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
 specification, section Clocks, resets and modes.
 
 Every figure here comes from release 1.3, the layout that ``make signoff``
-built from commit 27fe55d in a clean clone (run record Release 1.3,
+built from commit 3a195bb in a clean clone (run record Release 1.3,
 ``runs/release_1_3.rst``), and says so. Release 1.3 has the pins, grid
 and tracks of release 1.0 (its pin, track and supply tables below equal
 theirs line by line), but a new placement, clock tree, chain order and

@@ -335,7 +335,7 @@ Known risks
 
 The requirements name four risks of this design. For each this section gives the
 figures of a named run that show how it ended, now release 1.3 (built by
-``make signoff`` from commit 27fe55d in a clean clone, run record Release
+``make signoff`` from commit 3a195bb in a clean clone, run record Release
 1.3, ``runs/release_1_3.rst``), taken from its final database and nominal
 extraction. The figures that the flow's own reports do not give come from
 ``flow/risk_report.tcl``, which the router runs on a final database and its
