@@ -16,7 +16,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
 .PHONY: all ci synth floorplan grid scan place stitch cts groute route report picture rules checks check-floorplan \
-  rule-report rule-report-routed check-floorplan-fails rule-report-fails early equivalence signoff-design \
+  rule-report rule-report-routed rule-report-final check-floorplan-fails rule-report-fails early equivalence signoff-design \
   signoff signoff-routed clean FORCE setup eco final gds handoff vt-mix vt-mix-fails clock-report clock-report-fails
 all: place
 
@@ -320,6 +320,10 @@ rule-report-routed: $(FLOW_DIR)/route.odb
 	if [ $$status -eq 1 ] && grep -q '^rule_report ' signoff/pending; then echo "listed in signoff/pending"; exit 0; fi; \
 	exit $$status
 
+# The final layout, with fill, as it is handed off. make signoff runs it.
+rule-report-final: $(FLOW_DIR)/final/iau.odb
+	$(RULE_REPORT) --routed $(FLOW_DIR)/final/iau.def | tee $(FLOW_DIR)/rule_report_final.txt; exit $${PIPESTATUS[0]}
+
 rule-report-fails: $(FLOW_DIR)/place.odb
 	python3 tests/cases/break_rules.py $(FLOW_DIR)/place.def $(FLOW_DIR)/broken_rules.def $(FLOW_DIR)/rules/padding.tcl
 	if $(RULE_REPORT) $(FLOW_DIR)/broken_rules.def > $(FLOW_DIR)/rule_report_broken.txt; then \
@@ -506,7 +510,7 @@ clock-report-fails: $(FLOW_DIR)/final/iau.odb
 # command runs on the layout either way, and the target fails if either did.
 SIGNOFF_REPORTS := handoff equivalence-final vt-mix vt-mix-fails clock-report clock-report-fails power-ratio \
   power-ratio-fails xcheck scan-shift check-lef-fails check-liberty-fails check-gds-fails risk-report risk-report-fails \
-  constraint-check constraint-check-fails
+  constraint-check constraint-check-fails rule-report-final rule-report-fails
 signoff:
 	$(MAKE) gds
 	mkdir -p build/signoff
