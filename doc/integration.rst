@@ -8,7 +8,7 @@ the Pintle-IAU interface, and the clocks and port budgets in the Pintle-IAU
 specification, section Clocks, resets and modes.
 
 Every figure here comes from release 1.3, the layout that ``make signoff``
-built from commit 3a195bb in a clean clone (run record Release 1.3,
+built from commit a7acf5f in a clean clone (run record Release 1.3,
 ``runs/release_1_3.rst``), and says so. Release 1.3 has the pins, grid
 and tracks of release 1.0 (its pin, track and supply tables below equal
 theirs line by line), but a new placement, clock tree, chain order and
@@ -101,12 +101,12 @@ chip's repeatered global routes. The M6 tracks run horizontally at
 y = 0.016 + 0.064 n um and the M7 tracks vertically at x = 0.016 + 0.064 n
 um. Each kept track carries a routing blockage exactly one minimum wire wide
 across the die, which the router, the power grid and every later repair
-respect. The routed rule report (``make rule-report-routed``), which counts
-signal shapes on kept tracks, runs in CI on the routed DEF before the hold
-ECO but is not part of ``make signoff``. It was also run on its own, with
-the same arguments, on the final DEF of release 1.3, and found no signal
-shape on a kept track, no clock trunk wire below M6 on its 39 trunk nets
-and no padded cell short of its sites. The block still uses the tracks beside each
+respect. The routed rule report, which counts signal shapes on kept
+tracks, runs in CI on the routed DEF before the hold ECO
+(``make rule-report-routed``) and in ``make signoff`` on the final DEF
+(``make rule-report-final``). On the final DEF of release 1.3 it found no
+signal shape on a kept track, no clock trunk wire below M6 on its 39 trunk
+nets and no padded cell short of its sites. The block still uses the tracks beside each
 kept track, so a chip wire on a kept track must be of minimum width
 (0.032 um).
 

@@ -335,7 +335,7 @@ Known risks
 
 The requirements name four risks of this design. For each this section gives the
 figures of a named run that show how it ended, now release 1.3 (built by
-``make signoff`` from commit 3a195bb in a clean clone, run record Release
+``make signoff`` from commit a7acf5f in a clean clone, run record Release
 1.3, ``runs/release_1_3.rst``), taken from its final database and nominal
 extraction. The figures that the flow's own reports do not give come from
 ``flow/risk_report.tcl``, which the router runs on a final database and its
@@ -372,7 +372,7 @@ router violations                               34,022 after the first pass, 0  
                                                                                  ``setup.log``,
                                                                                  ``final/fill_drc.rpt``
 rule report, routed                             0.0 um trunk wire below M6, 0    ``make rule-report-routed``,
-                                                signal shapes on kept tracks, 0  ``flow/rule_report.py``
+                                                signal shapes on kept tracks, 0  ``make rule-report-final``
                                                 padded cells short of their
                                                 sites, on the routed DEF before
                                                 the hold ECO (CI of 639da6a)
@@ -384,10 +384,10 @@ trunk wire in the line region                   344.9 um on M6, 405.4 um on M7  
 =============================================== ================================ ==============================
 
 The crossbar routed without a violation in release 1.3. The routed rule
-report, which ``make signoff`` does not run, ran in CI of 639da6a (the same
-layout up to the hold ECO) on the routed DEF, and ``flow/rule_report.py``
-ran on its own on the final DEF, which also carries the hold ECO, the
-setup repair and fill. Every count in both is zero. The line region is
+report ran in CI of 639da6a (the same layout up to the hold ECO) on the
+routed DEF, and in ``make signoff`` of release 1.3
+(``make rule-report-final``) on the final DEF, which also carries the hold
+ECO, the setup repair and fill. Every count in both is zero. The line region is
 fuller than the die as a whole, most of all on M7, at 47.9% of its free
 tracks against 36.6%, while the global router's worst congestion lay
 beside the residency columns. The router keeps no place for
