@@ -258,8 +258,8 @@ After power-up the block expects this sequence:
    credit counters and their channel logic leave reset with ``rst_n``. The
    block then holds 16 response credits and 8 L2 request credits, and the
    L2 slice holds 2 fill credits.
-4. ``req_ready`` rises once the sweep has ended, two synchronizer cycles
-   and 256 sweep cycles after ``rst_n`` rises, and the first beat offered
+4. ``req_ready`` rises once the sweep has ended, at the edge that the
+   Pintle-IAU interface, section Resets, gives, and the first beat offered
    then is taken.
 5. The ring master writes the resource table once the sweep has ended, since
    an access to a core register before then answers with the error flag.

@@ -9,9 +9,10 @@ at the ports and in the registers, which is all that a testbench needs. The
 internal pipeline is described in the specification (``doc/spec.rst``).
 
 All numbers are decimal unless written as ``0x``. Lane *k* of a 512-bit bus
-occupies bits [32k+31:32k], and lane *k* of ``rsp_status`` occupies bits
-[2k+1:2k]. A cycle is a period of ``clk``, and "at edge N" means at the N-th
-rising edge of ``clk`` after the edge named 0.
+occupies bits [32k+31:32k], dword *d* of a line on ``l2_req_data`` and
+``l2_fill_data`` occupies bits [32d+31:32d], and lane *k* of ``rsp_status``
+occupies bits [2k+1:2k]. A cycle is a period of ``clk``, and "at edge N" means
+at the N-th rising edge of ``clk`` after the edge named 0.
 
 Parameters
 ----------
@@ -19,7 +20,7 @@ Parameters
 ============== ======= ==========================================================
 parameter      default meaning
 ============== ======= ==========================================================
-ALU_LANES      16      lanes applied per pass; 8 or 16
+ALU_LANES      8       lanes applied per pass; 8 or 16
 L2_REQ_CREDITS 8       L2 request credits held by the unit after a core reset
 RSP_CREDITS    16      response credits held by the unit after a core reset
 ============== ======= ==========================================================
@@ -179,9 +180,9 @@ Each group of eight global tiles (``tile[16:3]``, 16,384 groups) has an 8-bit
 feedback counter, 0 after a core reset. Each NONRESIDENT lane adds one to the
 counter of its tile's group, saturating at 255, so a beat with three
 non-resident lanes in one group adds three. An increment reaches the counter
-within 80 cycles of its beat's acceptance, unless the register ring writes the
-same counter in that time, in which case the order is free. Counters are read
-and written through the register ring.
+no later than 80 cycles after its beat's response, unless the register ring
+writes the same counter in that time, in which case the order is free.
+Counters are read and written through the register ring.
 
 L2 request channel
 ------------------
@@ -228,12 +229,13 @@ header bit field  meaning
 The second beat is the write data of a write request, and the read data of a
 response to a read (0 in a response to a write and in a failed read). A node
 passes every frame that is not a request to its own ``ring_node_id`` to
-``ring_out`` unchanged, one ``ring_clk`` cycle later. It takes a request to its
-own node off the ring, performs it, and then sends the response frame from
-its own ``ring_out``. The ring master keeps at most one request on the ring
-at a time, sending the next one only after the response to the previous one
-has returned, so a response never meets another frame at a node. A frame of
-kind 0, or a lone beat, is dropped.
+``ring_out`` unchanged, one ``ring_clk`` cycle later. It takes a request to
+its own node off the ring, performs it, and then sends the response frame from
+its own ``ring_out``. The ring master keeps at most one request on the ring at
+a time, sending the next one only after the response to the previous one has
+returned, so a response never meets another frame at a node. A node drops
+frames of kind 0 and lone request beats to its own node, passes a lone beat of
+any other frame on as it came, and never acts on a lone beat.
 
 Register map
 ~~~~~~~~~~~~
@@ -280,18 +282,25 @@ any channel is returned in that time. The far ends of the response and L2
 channels must be reset with the core, since both sides' credit counts start
 again. The resource table is cleared. The ring keeps running: a ring access
 to a core register during the reset or the sweep, or one that was under way
-when the core reset began, answers with the error flag.
+when the core reset began, answers with the error flag. One that the core had
+already performed may answer normally, when the node sees its acknowledge
+before the core's ready falls. Counting the first rising edge of ``clk`` that
+samples ``rst_n`` high as edge 0, the first beat can be taken at edge 260, or
+at edge 258 with ``test_mode`` at 1.
 
 Ring reset (``ring_rst_n``) alone clears the ring node and the ring side of
 the crossing. A frame in passage is lost, and a request under way gets no
 response. Core traffic goes on, and the resource table and counters keep
 their contents. The core takes a ring access only while it sees the request
-held, and drops one whose request falls before it is done, so no access is
-done twice or paired with another's acknowledge. After a ring reset the node
+held. It drops one whose request falls before it has started it, and
+finishes a counter access that it has started, without an acknowledge, so no
+access is paired with another's acknowledge. After a ring reset the node
 takes no new request to the core until it has seen the acknowledge low. The
-ring reset must be held low for at least 2 cycles of ``ring_clk``. A write
-repeated after a ring reset is harmless, since every register write sets a
-value.
+ring reset must be held low for at least 2 cycles of ``ring_clk``. A
+``CNT_DATA`` access cut off by a ring reset may have been done and have
+stepped ``CNT_INDEX``, so after a ring reset software writes ``CNT_INDEX``
+again before it repeats a ``CNT_DATA`` access. Any other access repeated
+after a ring reset is harmless, since every register write sets a value.
 
 In each case the first beat or frame offered in the first cycle after the
 reset (and, for the core, the sweep) has ended is taken normally.
@@ -321,19 +330,29 @@ With ``ALU_LANES`` at 16 every pass can take all distinct dwords of its line.
 A beat is a hit beat when, at its decision, every OK lane's line is valid in
 the line buffer and no OK lane's dword waits behind a parked atomic. The unit
 works on ``W`` lines at a time, three when ``ALU_LANES`` is 8 and four when
-it is 16. A hit beat on at most ``W`` lines answers at edge
+it is 16. A hit beat whose OK lanes lie on at most ``W`` lines answers at edge
 ``8 + (G - 1) + (P - 1)``, later only by the cycles in which it was held
 behind other work: an earlier beat's groups or passes ahead of it, a replay
 of a parked beat, the setting or release of a parked beat's holds (one cycle
 for each of its lines beyond the first), one cycle for each further line of
-a group whose line has parked atomics on other dwords, a FLUSH or MAP, a full
-op queue bank, a full L2 request queue, the line memory port, or a missing
-response credit. A hit beat on more than ``W`` lines also waits, for each
-further line, until a line it has finished with is written back and the next
-is read on the single line memory port. A stream of
-one-group, one-pass hit beats on at most four lines each therefore answers
-every beat at edge 8, and takes ``ALU_LANES`` atomics per cycle when
-``ALU_LANES`` is 16.
+a group whose line has parked atomics on other dwords, the loads of its own
+lines into working lines (at most one cycle for each line), a FLUSH or MAP,
+room in the feedback counter queue (each counter word takes two cycles of
+its bitmap bank's counter macro), a full op queue bank, a full L2 request
+queue, the line memory port, or a missing response credit. A hit beat on
+more than ``W`` lines also waits, for each further line, until a line it has
+finished with is written back and the next is read on the single line memory
+port.
+
+A stream of one-group hit beats whose line changes no more often than every
+second pass at 16 ALU lanes, or every fourth pass at 8, as in warps of two
+16-lane beats on one line, answers every beat by edge ``8 + P`` and takes
+``ALU_LANES`` atomics per cycle. A stream that changes line more often
+waits on the line memory port, since each line change costs a read and a
+write-back. A stream in which each group carries non-resident lanes leaves
+TM at most one group every two cycles while their counter words lie in one
+bitmap bank, which halves the rate at 16 ALU lanes and leaves it unchanged at
+8, where 16-lane beats are paced to one every two cycles.
 
 Beats of more than three passes or groups, such as a 16-lane beat on one
 dword or on sixteen lines, take more than 10 cycles. This is a conflict with

@@ -60,12 +60,13 @@ behaviour of each domain alone is given in ``interface.rst``.
 
 The ring and the core exchange register accesses through a four-phase
 request and acknowledge handshake with two-flop synchronizers and held data.
-The core raises the acknowledge only while its synchronized request is high
-and drops an access whose request has fallen. After its reset the ring starts
-no request until its synchronized acknowledge reads low. A ring reset of two
-``ring_clk`` cycles (8 ns) holds the request low for more than the three core
-cycles (2.7 ns) that the core needs to see it fall, so no stale acknowledge
-can pair with a later access.
+The core raises the acknowledge only while its synchronized request is high.
+It drops an access whose request falls before it has started, and finishes a
+counter access already started without an acknowledge (``interface.rst``,
+Resets). After its reset the ring starts no request until its synchronized
+acknowledge reads low. A ring reset of two ``ring_clk`` cycles (8 ns) holds
+the request low for more than the three core cycles (2.7 ns) that the core
+needs to see it fall, so no stale acknowledge can pair with a later access.
 
 Pipeline
 --------
@@ -108,8 +109,11 @@ chooses one bitmap row per bank and up to four distinct lines, which form the
 group. A beat that needs two rows of one bank or more than four lines spends
 one more TM cycle for each further group. In RL the bitmap words give each
 lane's residency, and each non-resident lane adds one to its tile group's
-feedback counter through an update engine on the counter macros, which the
-bitmap lookups never wait for.
+feedback counter when its group enters CL, through a queue of three entries
+and an update engine on the counter macros. The engine does one
+read-modify-write of a counter word at a time and takes two cycles of the
+bank's single-port macro for each word, and a group leaves TM only while the
+queue has room (``interface.rst``, Latency and throughput).
 
 Line tags and the decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
