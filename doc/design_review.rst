@@ -66,7 +66,7 @@ covers it. Bench runs are named by their plusargs.
        figure over one-pass beats hides longer beats.
      - high
      - Bitmap address from TM logic, so one pass takes 8 cycles; the latency
-       law of ``interface.rst``; beats of four or more passes listed open.
+       law of ``interface.rst``; hit beats over 10 cycles listed open.
      - Bench latency check on every hit beat; ``test=hits`` (directed beats
        of several groups and passes, worst latency by pass count in a random
        all-hit run); timing of the bitmap address path at SS

@@ -354,9 +354,11 @@ TM at most one group every two cycles while their counter words lie in one
 bitmap bank, which halves the rate at 16 ALU lanes and leaves it unchanged at
 8, where 16-lane beats are paced to one every two cycles.
 
-Beats of more than three passes or groups, such as a 16-lane beat on one
-dword or on sixteen lines, take more than 10 cycles. This is a conflict with
-the 10-cycle latency target of the requirements, listed as open.
+Every hit beat with ``G + P`` above 4, such as a beat of two groups and
+three passes (11 cycles) or, at 8 ALU lanes, a 16-lane beat on one dword (23
+cycles), answers later than 10 cycles, and so can any hit beat held behind
+other work as listed above. This misses the 10-cycle latency target of the
+requirements and is listed as open.
 
 A beat that misses (a line not buffered, or a dword held) is parked. Parked
 beats are replayed in order of acceptance once all their lines are valid, and

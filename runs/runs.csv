@@ -98,3 +98,4 @@ setup,-117.5,-109029.2,7.3,,0,,"run 54: as 53, placement seed 2; skew 115.5 ps; 
 setup,-94.8,-86506.1,7.6,,0,,"run 55: as 53, placement seed 3; closure_sixth.rst",126430,188463,,16756,292861
 setup,8.0,0.0,6.5,,0,,"run 56: run 50 with the routed repair aiming at 8 ps and the give-back keeping it; sign-off slack check +1.6 ps setup, +6.4 ps hold; skew 68.7 ps; closure_sixth.rst",125550,180945,27802,16756,285027
 setup,8.0,0.0,6.5,,0,,"release 1.3 (a7acf5f), make signoff in a clean clone: SIGNOFF PASS, setup +1.6 ps at SS, hold +6.4 ps at FF; skew 68.7 ps; release_1_3.rst",125550,180945,27802,16756,285027
+bench,,,,,,,"sign-off bench check on 2cd1006 (RTL of release 1.3): worst hit beat of test=hits 99 cycles against the 10-cycle target; hit_latency.rst",,,,,
