@@ -399,8 +399,10 @@ signoff-routed: $(FLOW_DIR)/route.odb
 # SLACK AND ROUTER VIOLATIONS
 # Negative routed slack or a router violation may land only while
 # signoff/pending lists it (flow_setup_slack, flow_hold_slack,
-# flow_router_drc). The second target must fail on a summary with negative
-# setup slack and an empty list.
+# flow_router_drc), and only up to the figure at the start of its row. The
+# second target must fail on negative setup slack with an empty list, on
+# figures worse than their rows with the rows present, and on a row that
+# gives no figure.
 check-routed: $(FLOW_DIR)/reports/route/summary.txt
 	python3 flow/check_routed.py $(FLOW_DIR)/reports/route/summary.txt $(FLOW_DIR)/route_drc.rpt signoff/pending
 
@@ -409,6 +411,13 @@ check-routed-fails:
 	: > $(FLOW_DIR)/empty_pending
 	if python3 flow/check_routed.py tests/cases/routed_summary_negative.txt /dev/null $(FLOW_DIR)/empty_pending; then \
 	  echo "the routed check passed negative slack that nothing lists"; exit 1; fi
+	if python3 flow/check_routed.py tests/cases/routed_summary_regressed.txt tests/cases/routed_drc_markers.rpt \
+	  tests/cases/routed_pending_rows.txt > $(FLOW_DIR)/check_routed_regressed.txt; then \
+	  echo "the routed check passed figures worse than their rows"; exit 1; fi
+	for key in setup_wns_ps hold_wns_ps router_violations; do \
+	  grep -E "^FAIL $$key " $(FLOW_DIR)/check_routed_regressed.txt || { echo "no FAIL line for $$key"; exit 1; }; done
+	if python3 flow/check_routed.py tests/cases/routed_summary_negative.txt /dev/null tests/cases/routed_pending_no_figure.txt; then \
+	  echo "the routed check passed a row without its figure"; exit 1; fi
 
 # IDLE POWER RATIO
 # The idle and workload tests of the testbench run on the final netlist with
