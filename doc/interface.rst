@@ -329,20 +329,19 @@ With ``ALU_LANES`` at 16 every pass can take all distinct dwords of its line.
 
 A beat is a hit beat when, at its decision, every OK lane's line is valid in
 the line buffer and no OK lane's dword waits behind a parked atomic. The unit
-works on ``W`` lines at a time, three when ``ALU_LANES`` is 8 and four when
-it is 16. A hit beat whose OK lanes lie on at most ``W`` lines answers at edge
+works on ``W`` lines at a time, three when ``ALU_LANES`` is 8 and four when it
+is 16. A hit beat whose OK lanes lie on at most ``W`` lines answers at edge
 ``8 + (G - 1) + (P - 1)``, later only by the cycles in which it was held
-behind other work: an earlier beat's groups or passes ahead of it, a replay
-of a parked beat, the setting or release of a parked beat's holds (one cycle
-for each of its lines beyond the first), one cycle for each further line of
-a group whose line has parked atomics on other dwords, the loads of its own
-lines into working lines (at most one cycle for each line), a FLUSH or MAP,
-room in the feedback counter queue (each counter word takes two cycles of
-its bitmap bank's counter macro), a full op queue bank, a full L2 request
-queue, the line memory port, or a missing response credit. A hit beat on
-more than ``W`` lines also waits, for each further line, until a line it has
-finished with is written back and the next is read on the single line memory
-port.
+behind other work: an earlier beat's groups or passes ahead of it, a replay of
+a parked beat, the setting or release of a parked beat's holds (one cycle for
+each of its lines beyond the first), one cycle for each further line of a
+group whose line has parked atomics on other dwords, the loads of its own
+lines into working lines (at most one cycle for each line), a FLUSH or MAP, a
+feedback counter queue without room (each counter word takes two cycles of its
+bitmap bank's counter macro), a full op queue bank, a full L2 request queue,
+the line memory port, or a missing response credit. A hit beat on more than
+``W`` lines also waits, for each further line, until a line it has finished
+with is written back and the next is read on the single line memory port.
 
 A stream of one-group hit beats whose line changes no more often than every
 second pass at 16 ALU lanes, or every fourth pass at 8, as in warps of two
