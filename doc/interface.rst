@@ -343,15 +343,17 @@ the line memory port, or a missing response credit. A hit beat on more than
 ``W`` lines also waits, for each further line, until a line it has finished
 with is written back and the next is read on the single line memory port.
 
-A stream of one-group hit beats whose line changes no more often than every
-second pass at 16 ALU lanes, or every fourth pass at 8, as in warps of two
-16-lane beats on one line, answers every beat by edge ``8 + P`` and takes
-``ALU_LANES`` atomics per cycle. A stream that changes line more often
-waits on the line memory port, since each line change costs a read and a
-write-back. A stream in which each group carries non-resident lanes leaves
-TM at most one group every two cycles while their counter words lie in one
-bitmap bank, which halves the rate at 16 ALU lanes and leaves it unchanged at
-8, where 16-lane beats are paced to one every two cycles.
+A stream of one-group hit beats of one pass each, or at 8 ALU lanes of 16-lane
+beats on distinct dwords, whose line changes no more often than every second
+pass at 16 ALU lanes, or every fourth pass at 8, as in warps of two 16-lane
+beats on one line, answers every beat by edge ``8 + P`` and takes
+``ALU_LANES`` atomics per cycle when its passes are full. A stream that
+changes line more often waits on the line memory port, since each line change
+costs a read and a write-back. A stream in which each group carries
+non-resident lanes leaves TM at most one group every two cycles while their
+counter words lie in one bitmap bank, which halves the rate of a stream of
+one-pass beats, and leaves unchanged that of 16-lane beats at 8 ALU lanes,
+which the intake paces to one every two cycles.
 
 Every hit beat with ``G + P`` above 4, such as a beat of two groups and
 three passes (11 cycles) or, at 8 ALU lanes, a 16-lane beat on one dword (23
